@@ -1,0 +1,409 @@
+==========================
+kilgore_rfo specification
+==========================
+
+kilgore_rfo is the ownership pre-grant engine and snoop filter of one home slice of a 24-core server CPU. Every lookup from the coherent mesh or from the slice's last-level cache (LLC) pipeline passes through it. It keeps a snoop filter of 8 ways by 512 sets, pre-grants ownership of a line to the core whose store stream hinted at it, and issues the invalidations, grants and releases that this needs. The block is implemented flat in ASAP7 at 800 MHz with twenty SRAM macros, memory BIST and scan, and each of the 24 slices on the die carries one instance.
+
+The ports, flit formats and registers are specified in the interface specification (doc/interface.rst). This document gives the behaviour behind them, the pipeline, the floorplan and the clocking.
+
+Clocking and reset
+==================
+
+The block has one clock, ``clk``, the uncore fabric clock. It runs at 800 MHz (1.25 ns) in functional mode and during memory BIST, and at 100 MHz during scan shift. There is no clock-domain crossing.
+
+``rst_n`` is active low and synchronous to ``clk``. It is registered once at the south edge and the registered copy resets every flop, so its minimum assertion is two cycles of ``clk``. A reset clears every flop of the block, including the mesh ingress buffers, the egress queues and credit counters, the tracker and the registers. ``rst_n`` resets the whole slice together, which includes the mesh stop's port and the LLC pipeline's interface, so the credit counts on both sides of the west edge start in step.
+
+The filter and replacement macros are not cleared by reset, and after BIST or scan they hold patterns or random data. When ``rst_n`` is released, an initialisation sweep therefore writes the all-zero word to every row of the sixteen filter macros and the two replacement macros, one set half at a time (256 rows per half, 512 cycles). The all-zero word is a valid SEC-DED codeword whose valid bit is clear, so every filter entry reads as invalid afterwards. The hint queue and the tracker payload macro need no initialisation, because their contents are always written before they are read.
+
+While ``rst_n`` is asserted and until the sweep has finished, no port accepts a transfer:
+
+* no ingress credit is returned on ``mesh_in_credit``, and the mesh stop starts with no credit,
+* ``llc_req_ready`` is low,
+* ``mesh_out_valid`` and ``llc_res_valid`` are low,
+* AHB writes are ignored and reads return zero (``ahb_hreadyout`` stays high as AHB-Lite requires).
+
+In the first cycle after the sweep ends, ``STATUS.INIT_DONE`` is set, ``llc_req_ready`` rises and the initial ingress credits start to return, one credit per class per cycle (8 request, 4 snoop, 64 hint and 8 ack credits). Functional use after a BIST run or after scan starts with ``rst_n``.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - mesh ingress
+     - ``rfo_mesh_in``
+     - west flit register, class decode, request buffer (8 slots) and snoop buffer (4 slots) in flops, ack buffer (8 slots), ingress credit return
+   * - hint queue
+     - ``rfo_hint_queue``
+     - 64 hints in the 64x64 1R1W macro
+   * - issue
+     - ``rfo_issue``
+     - picks one operation per cycle and enforces the pipeline rules
+   * - snoop filter
+     - ``rfo_filter``
+     - 16 filter macros (256x64), per-way SEC-DED decode and tag compare, two replacement macros (256x32), initialisation sweep
+   * - tracker
+     - ``rfo_tracker``
+     - ``TRACKER_ENTRIES`` entries with line, state, timer and ack count in flops, payload in the 64x28 macro
+   * - resolve
+     - ``rfo_resolve``
+     - hit way, free way and victim, merge with the tracker match, the action of each operation
+   * - invalidation control
+     - ``rfo_inval``
+     - per-entry pending invalidations and their issue, one per cycle
+   * - mesh egress
+     - ``rfo_mesh_out``
+     - grant and release queue, response queue, egress arbitration and credit counters, west output register
+   * - LLC interface
+     - ``rfo_llc_if``
+     - request skid buffer (2 slots), result queue (8 slots), east output register
+   * - registers
+     - ``rfo_regs``
+     - AHB-Lite slave, control, timeout, error log, counters, BIST status, diagnostic filter access
+   * - memory BIST
+     - ``rfo_mbist_ctrl``, ``rfo_mbist_collar``
+     - one controller, one collar on every macro
+   * - wrappers
+     - ``rfo_sram_sp``, ``rfo_sram_1r1w``, ``rfo_clock_gate``
+     - the kit macros with their collars, and the integrated clock-gating cell
+
+``TRACKER_ENTRIES`` sets the size of the block. The plan is 40 entries, and any value from 24 to 48 is accepted. The value chosen at the first synthesis and the cell count that decided it are recorded in the run records.
+
+Snoop filter
+============
+
+A line address is 36 bits. Bits 8:0 are the set index and bits 35:9 are the tag. Set bit 8 selects the set half, and bits 7:0 the row in each macro of that half. Each way of each half is one 256x64 macro, so a lookup reads the eight macros of one half.
+
+A filter entry is a (64,57) SEC-DED codeword. The data bits are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 26:0
+     - tag
+     - line address bits 35:9
+   * - 27
+     - valid
+     - the entry holds a line with at least one sharer
+   * - 28
+     - owned
+     - the single sharer holds the line exclusively
+   * - 29
+     - pregrant
+     - the owner holds a pre-grant that no store miss has claimed
+   * - 32:30
+     - reserved
+     - written as zero
+   * - 56:33
+     - sharers
+     - one bit per core, core 0 in bit 33
+
+The code is systematic. Codeword bits 56:0 hold the data bits, bits 62:57 hold Hamming check bits 0 to 5, and bit 63 holds the overall parity. The check bits are those of a Hamming (63,57) code in which the check bits take the positions 1, 2, 4, 8, 16 and 32 and the data bits take the other positions from 3 to 63 in order (data bit 0 at position 3, data bit 1 at position 5, data bit 2 at position 6, and so on). Check bit ``j`` is the XOR of the data bits whose position has bit ``j`` set. The overall parity is the XOR of the 57 data bits and the six check bits.
+
+On decode, the syndrome is the XOR of the stored check bits and those recomputed from the stored data, and the parity is the XOR of all 64 stored bits. A zero syndrome with even parity is a clean word. Odd parity is a single-bit error: a zero syndrome names the parity bit, a power of two names a check bit, and any other value names the data bit at that position, which is inverted. A non-zero syndrome with even parity is a double-bit error. The all-zero word is a codeword.
+
+A valid entry always has at least one sharer. An operation that would leave a valid entry with no sharer writes the all-zero word instead.
+
+ECC on read
+-----------
+
+Every way of the set is decoded on every lookup. A single-bit error is corrected and the corrected entry is used. A double-bit error makes that way read as invalid: it does not match, and it may be chosen as the free way, which overwrites it. Each lookup that sees a correctable error in any way increments ``ECC_CORRECTED`` once and logs the lowest such way in ``ECC_LOG``. A lookup that sees an uncorrectable error increments ``ECC_UNCORRECTED`` and logs it in preference to a correctable one. A corrected word is written back only when the operation writes that way anyway, so the count grows with every lookup of the set until the entry is rewritten. A line whose entry had an uncorrectable error has lost its sharer record, and software learns of it from the log.
+
+Replacement
+-----------
+
+Each set has eight 3-bit ages in its row of the replacement macro of its half (bits 23:0, way ``w`` in bits ``3w+2:3w``, bits 31:24 written as zero). Every filter write other than a diagnostic write makes the written way the youngest (age 0) and ages every other way of the set by one, saturating at 7. A clean lookup writes neither. Replacement state is written only together with a filter write, in the same cycle.
+
+A lookup that must place a new line takes the way as follows. Ways that a valid tracker entry holds are excluded (see Tracker). Of the others, the lowest-numbered invalid way is taken. If there is none, the oldest way is taken (the lowest-numbered one on a tie), and the line in it becomes the victim. If all eight ways are excluded, the operation parks (a hint is dropped).
+
+Pipeline
+========
+
+Every operation passes through five stages. Operations are lookups (a mesh request, snoop or hint, or an LLC request) and internal operations (an ack from a core, a timer expiry, and a diagnostic filter access).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - C0
+     - IN
+     - the flit is registered at the west pins
+   * - C1
+     - IS
+     - class decode and selection; the set index and enables reach the eight macros of one set half and its replacement macro through the collar multiplexers; the operation is registered in LK
+   * - C2
+     - RD
+     - macro access; per-way syndrome and raw tag compare, registered beside each way; tracker match of the line and of the set, and the two free entries, registered
+   * - C3
+     - DC
+     - correction, hit, free way and victim, forwarding, merge with the tracker match, the action; tracker flops written at the end of C3
+   * - C4
+     - RS
+     - result into the LLC result queue or east output register; filter and replacement writes and the one payload access go to the macros; egress messages queued
+
+An LLC request enters at the east skid buffer and joins at C1. A request flit that is at the west pins in cycle 0 has its LLC result at the east pins in cycle 5, when no other operation contends. That is one cycle inside the limit of six, and the spare cycle is kept as margin.
+
+Selection in IS
+---------------
+
+Internal operations go first, in the order acks, timer expiries, diagnostic access. Lookups then take turns in a fixed rotation of LLC requests, snoops, mesh requests and hints, skipping a source that has nothing eligible. A source presents its oldest operation that is neither parked nor blocked by rule 3. A mesh request or snoop that arrives in an empty buffer is eligible in the cycle after it was registered at the pins.
+
+Rules
+-----
+
+These are the only stalls, bypasses and replays.
+
+1. **Tracker order.** The tracker match of an operation in C2 reads the tracker flops before the operation ahead of it has acted. So the operation in C3 compares its line with the lines that the operation ahead touched in its own C3, which are registered at the end of that cycle: its line, if it matched an entry or allocated one, and its victim's line, if it allocated an entry for the victim. On a match the operation is replayed. The two free entries chosen in C2 skip those that the operation in C3 chose, and the count of entries held by hints includes the hint in C3.
+2. **Filter forwarding.** An operation in C3 whose set equals the set that the operation in C4 writes, or that was written in the cycle before, takes that way's entry and the set's replacement state from the forwarded write. The newest write wins. One write-history register serves this.
+3. **Write port.** A filter write in C4 holds the port of its set half for that cycle, so no operation of that half issues then. An operation of the other half, or one that uses no filter port, may issue. This is why lookups that write run at one per two cycles, and clean lookups at one per cycle.
+4. **Payload port.** Every operation makes at most one payload access, in C4: a write at the entry it allocates, or a read at the entry it acts on, whose data completes its egress message or result one cycle later. The owner's core number is also held in the tracker flops, so the claim decision in C3 needs no payload read.
+5. **Park and replay.** An operation that must wait (its line has an entry, or it needs an entry or a way and none is free) is parked. It keeps its buffer slot, returns no credit, makes no result and writes nothing. It is reissued once the entry it waits on is freed, or, when it waited for a free entry or way, once any entry is freed. A replayed operation is reissued from its buffer in order. A hint that would park or replay is dropped and counted.
+6. **Room at issue.** IS issues a lookup only when the LLC result queue, the response queue and the grant and release queue each have room for one message from it, one from every operation in flight, and one for every completion that a round has reserved. Internal operations issue ahead of lookups and wait only for room in the grant and release queue.
+
+Operations
+==========
+
+This section gives the action of each lookup in C3 when its line has no tracker entry. The next section covers lookups that find one. ``R`` is the requesting core (for a snoop, the agent that sent it), and "others" are the sharers other than ``R``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lookup
+     - Filter state
+     - Filter write
+     - Tracker
+     - LLC result
+     - Mesh messages
+   * - read
+     - hit, ``R`` a sharer
+     - none (clean)
+     - none
+     - C4
+     - none
+   * - read
+     - hit, ``R`` not a sharer
+     - add ``R``, clear owned
+     - none
+     - C4, with the previous owner
+     - none
+   * - read
+     - miss
+     - new entry, sharer ``R``
+     - victim round if a victim is taken
+     - C4
+     - invalidations of the victim
+   * - store miss
+     - hit, ``R`` owns the line
+     - none (clean)
+     - none
+     - C4
+     - response at C4
+   * - store miss
+     - hit, no others
+     - owned by ``R``
+     - none
+     - C4
+     - response at C4
+   * - store miss
+     - hit, others
+     - owned by ``R``
+     - store round
+     - C4, invalidating
+     - invalidations, response at the last ack
+   * - store miss
+     - miss
+     - new entry owned by ``R``
+     - victim round if a victim is taken
+     - C4
+     - response at C4, invalidations of the victim
+   * - snoop
+     - hit
+     - all-zero word
+     - snoop round
+     - C4, invalidating
+     - invalidations, response at the last ack
+   * - snoop
+     - miss
+     - none (clean)
+     - none
+     - C4
+     - response at C4
+   * - hint from ``C``
+     - hit, ``C`` owns the line
+     - none
+     - none
+     - none
+     - none (dropped)
+   * - hint from ``C``
+     - hit, no others
+     - owned by ``C``, pregrant
+     - hint entry, granted
+     - none
+     - grant at C4
+   * - hint from ``C``
+     - hit, others
+     - none until the last ack
+     - hint entry, counting
+     - none
+     - invalidations
+   * - hint from ``C``
+     - miss
+     - new entry owned by ``C``, pregrant
+     - hint entry, granted, and a victim round if a victim is taken
+     - none
+     - grant at C4, invalidations of the victim
+   * - LLC query
+     - any
+     - none (clean)
+     - none
+     - C4
+     - none
+   * - LLC eviction
+     - hit
+     - all-zero word
+     - eviction round
+     - at the last ack
+     - invalidations
+   * - LLC eviction
+     - miss
+     - none (clean)
+     - none
+     - C4
+     - none
+   * - LLC drop of core ``X``
+     - hit, ``X`` a sharer
+     - remove ``X`` (all-zero word if none is left), clear owned if ``X`` owned it
+     - none
+     - C4
+     - none
+   * - LLC drop of core ``X``
+     - otherwise
+     - none (clean)
+     - none
+     - C4
+     - none
+
+A round needs a free tracker entry. A lookup that needs one when none is free is parked. A hint needs an entry for itself and, when it takes a victim, a second one for the victim's round; if it cannot have both, or if ``CTRL.HINT_EN`` is clear, or if hints already hold ``TRACKER_ENTRIES - 4`` entries, it is dropped and counted in ``HINT_DROPS``, and it changes nothing. The four entries that hints can't take serve the demand rounds (store, snoop, eviction and victim). A mesh response goes to ``R`` with ``R``'s transaction ID. A store miss and a snoop each get exactly one response, and every mesh request, snoop and LLC request gets exactly one LLC result.
+
+The LLC result of a store miss that starts a round is sent at C4 with its invalidating bit set, so that the LLC can start the data transfer. The core must not use the line until it also has the response, which is sent only after the last ack. An LLC eviction's single result is sent only after the last ack, so the LLC must not reuse the line's storage before it. The room for these completions is reserved when the round starts (rule 6).
+
+Tracker and protocol
+====================
+
+Every round of invalidation holds a tracker entry. The entry counts the acks and makes later operations on its line wait. An entry holds, in flops: valid, the kind (hint, store, snoop, eviction, victim), the phase (counting, granted, releasing, closing), a cancelled bit, a grant-acknowledged bit, the line, the filter way, the owner's core number, the count of acks still due and the timer. Its payload row holds the hint's transaction ID (bits 7:0), the requester's core (12:8) and the requester's transaction ID (20:13), and bits 27:21 are zero.
+
+The ways that valid entries hold in a set are excluded from the choice of a free way or a victim, so a line with an active entry is never evicted. The tracker match in C2 compares the set index of every entry with the lookup's set to find them, alongside the compare of the full line.
+
+Invalidations and acks
+----------------------
+
+A round sends one invalidation to each of its targets and sets its count of acks due to their number. Invalidations leave one per cycle, as egress credit allows, in increasing core order within a round. The order between rounds is free. An invalidation carries the entry's index as its transaction ID, and the core's ack returns it. A core must ack an invalidation or a release without waiting for its own misses, and acks have their own ingress class and credits and are never blocked, so every round completes.
+
+Every ack is an internal operation. An invalidation ack decrements the count of its entry. The last one completes the round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Action at the last ack
+   * - hint, not cancelled
+     - the filter entry at the held way becomes owned by ``C`` with pregrant set and ``C`` as its only sharer; the grant is sent; the phase becomes granted and the timer starts
+   * - hint, cancelled
+     - the entry is freed; no grant is sent, and the filter entry is left as it was
+   * - store
+     - the response is sent to the requester; the entry is freed
+   * - snoop
+     - the response is sent to the snooping agent; the entry is freed
+   * - eviction
+     - the LLC result is sent; the entry is freed
+   * - victim
+     - the entry is freed
+
+Grants, claims and releases
+---------------------------
+
+A grant goes to ``C`` and carries the entry's index and the hint's transaction ID. ``C`` must acknowledge it with a grant ack on the ack class. The timer is loaded from ``TIMEOUT`` when the grant is sent (a value of 0 acts as 1) and counts down every cycle while the entry is granted.
+
+``C``'s store miss to the line while the entry is granted claims the grant. Its LLC result (with the claimed bit set) and its response are sent at C4, and the filter entry stays owned by ``C`` with pregrant cleared. The entry is freed if the grant ack has already arrived, and otherwise it waits in the closing phase for the grant ack. A grant ack in the closing phase frees the entry. Holding the entry until the grant ack arrives keeps an invalidation of a later round from overtaking the grant on the mesh, since grants and invalidations travel in different classes.
+
+Any other lookup of the line while the entry is granted (a read, a snoop, another core's store miss, an LLC query, eviction or drop) releases the grant. The entry sends a release to ``C`` and moves to the releasing phase, and the lookup parks. A timer that reaches zero issues an expiry, an internal operation that releases the grant in the same way if the entry is still granted, and does nothing otherwise. The release ack, an internal operation, rewrites the filter entry with ``C`` as its only sharer and owned and pregrant cleared, and frees the entry, or moves it to closing if the grant ack is still due. Grants and releases share one egress class and leave in order, so a release never overtakes its grant.
+
+A lookup of the line while a hint entry is counting acks cancels the pre-grant. The entry finishes counting and is freed with no grant, and the lookup parks until then. A hint for a line that has an entry is dropped. A lookup that finds an entry in any other phase parks.
+
+An entry is freed only by a claim, a release ack, a grant ack in the closing phase, or the last ack of a cancelled or demand round. A store miss that finds no entry makes its requester the owner at its own C4 write, so a hint that arrives after its own store miss finds its core the owner and is dropped.
+
+An ack that names an entry that is not waiting for it (not valid, or in another phase) is consumed and has no effect.
+
+Flow control
+============
+
+The west ingress uses one credit per class: request, snoop, hint and ack, returned on ``mesh_in_credit[0]`` to ``[3]``. A request or snoop credit returns when its buffer slot is freed, which happens when its lookup leaves C4 without being parked or replayed. A hint credit returns when the hint leaves the hint queue for IS. An ack credit returns when the ack is issued. The mesh stop must never send a flit of a class for which it has no credit.
+
+The west egress has three credit classes: invalidations, grants and releases, and responses, returned on ``mesh_out_credit[0]`` to ``[2]``. The block's counters start at 4 for each class after ``rst_n``, which is the depth of the mesh stop's buffers. One egress flit leaves per cycle. The classes with a message and a credit take turns in a fixed rotation (invalidation, grant and release, response).
+
+The east side uses valid and ready in both directions. A transfer takes place in a cycle in which valid and ready are both high at the pins. ``llc_req_ready`` is high when the skid buffer has a free slot, and a parked LLC request keeps its slot. The LLC result queue holds 8 results, the response queue 8 responses and the grant and release queue 8 messages.
+
+Memory BIST and scan
+====================
+
+One controller sits near the AHB registers at the south edge. Each collar registers the controller's broadcast (operation, row, pattern, compare enable) next to its macro, multiplexes it onto the macro inputs when ``bist_mode`` is high, compares the read data with the expected word and keeps a sticky fail bit. ``bist_mode`` is a static pin, so each mode holds the collar multiplexers by case analysis. The read-data pins feed the compare logic but carry no multiplexer.
+
+``bist_start``, taken while ``bist_mode`` is high, runs the march on two groups one after the other. Group 0 holds the eight filter macros of set half 0, replacement macro 0 and the tracker payload. Group 1 holds the other set half, replacement macro 1 and the hint queue. BIST therefore never runs more macros at once than a lookup does. All macros of a group step through 256 rows together, and a 64-row macro ignores rows 64 to 255.
+
+The march is March C- (10N) on the solid background, for stuck-at, transition and coupling faults between words. It is followed, for each of six backgrounds, by an element of 6N that writes D, reads D, writes not D, reads not D, writes D and reads D at each row. The six backgrounds separate every pair of bits in a 64-bit word (background ``k`` gives bit ``i`` the value of bit ``k`` of ``i``). Because each bit falls and rises once while every other bit holds each of its two values, a coupling fault between two bits of one word is caught. A shorter 4N element (D, not D) misses a fault in which a falling bit forces another bit low, because the victim bit is never at 1 when the aggressor falls in some backgrounds. A group takes 2,560 + 6 x 1,536 = 11,776 cycles, and both take 23,552 cycles plus set-up, against the limit of 30,000. The fail bit of each macro, done and the cycle count are read over AHB and on ``bist_done`` and ``bist_fail``.
+
+Every flop is a scan flop, collar flops included. The eight chains are stitched by location after placement, from ``scan_in[i]`` to ``scan_out[i]`` on the south edge, and their lengths lie within 5% of each other. ASAP7's scan flop has only an inverted output, so the chains invert, and the stitching records the inversions of each chain. The clock gates' test enable is ``scan_en``. ``test_mode`` holds the functional write enables of every macro low, so scan capture never writes a macro.
+
+Floorplan
+=========
+
+The outline is 1.5 times as wide (west to east) as it is tall, and it is fixed at RTL freeze from the cell area at 54% utilisation. The first estimate was 7,000 um2 of cells (50,000 cells) and 12,260 um2 of macros, so (7,000 + 12,260) / 0.54 = 35,670 um2, about 231 by 154 um. The trial floorplan uses an outline computed the same way from the first synthesis, which the run records give.
+
+Two macro rows sit flush with the north and south edges, 42 um tall, with the logic band between them. Each way's two set halves form a facing pair that shares a channel of about 10 um. A fakeram's pins all lie on one vertical edge, with the read data at the bottom, so the north pairs are placed MY and R0 and the south pairs R180 and MX. The pins then face the channel and the read data faces the band. The per-way decode and compare logic sits at the mouth of its channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West to east
+   * - north
+     - hint queue (R0), way 0, way 1, channel of 6 um, replacement 0 (R0), way 2, way 3
+   * - south
+     - tracker payload (MX), way 4, way 5, gap for the south pins, replacement 1 (MX), way 6, way 7
+
+The north row is about 197 um wide and the south row about 210 um, so at 231 um the west and east strips beside the south row are about 10 um each, and the west and east pins lie within the band's height. In the band, ingress, issue and the tracker lie west, resolve in the middle and the LLC interface east. The registers and BIST controller lie above the south gap, and invalidation control and egress lie south-west. The clock enters at the middle of the south edge.
+
+The power grid has followpins on M1 and M2, straps on M5 and M6 (M5 straps over each macro reach its M4 rails), straps on M7, and a mesh on M8 and M9 with the block's supply pins on M9. Signals route on M1 to M7. Static IR drop is analysed with 2.0 mW for each 256x64 macro and 0.8 mW for each smaller one, estimates, and must stay within 2.5% per rail.
+
+Budgets
+=======
+
+At the slow corner (SS, 0.63 V, 100 C) the period of 1,250 ps less 30 ps of uncertainty leaves 1,220 ps. The macros have only a typical timing view, derated by 10%, so their 218 ps access becomes 240 ps. These figures are estimates that rest on the abstract SRAM models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - west pin to IN register
+     - about 410 ps after 810 ps of external delay, so the register lies within 10 um of its pin
+   * - IS to the farthest macro pins
+     - arbitration, 240 um of wire, the collar multiplexer and 55 ps of setup, about 520 ps
+   * - LLC request to the farthest macro pins
+     - 430 um of wire from the east skid buffer, about 670 ps
+   * - macro to RD register
+     - 240 ps access, 30 ps of wire, half multiplexer and a 64-bit syndrome, about 520 ps
+   * - tracker match
+     - 40 compares of 36 bits with their fanout and the C3 compare, about 450 ps
+   * - DC
+     - correction, compare, hit select, action and 120 um of wire, about 700 ps
+
+Every west, east and AHB output comes straight from a register, and every input is registered before any logic, because the port budgets (810 ps, 500 ps and 560 ps of external delay out of 1,250 ps) leave little more than a wire and a buffer.
