@@ -59,7 +59,7 @@ Units
      - grant and release queue, response queue, egress arbitration and credit counters, west output register
    * - LLC interface
      - ``rfo_llc_if``
-     - request skid buffer (2 slots), result queue (8 slots), east output register
+     - request buffer (8 slots), result queue (8 results with the output register), east output register
    * - registers
      - ``rfo_regs``
      - AHB-Lite slave, control, timeout, error log, counters, BIST status, diagnostic filter access
@@ -149,7 +149,7 @@ Every operation passes through five stages. Operations are lookups (a mesh reque
      - RS
      - result into the LLC result queue or east output register; filter and replacement writes and the one payload access go to the macros; egress messages queued
 
-An LLC request enters at the east skid buffer and joins at C1. A request flit that is at the west pins in cycle 0 has its LLC result at the east pins in cycle 5, when no other operation contends. That is one cycle inside the limit of six, and the spare cycle is kept as margin.
+An LLC request is registered at the east pins and joins at C1 in the next cycle. A request flit that is at the west pins in cycle 0 has its LLC result at the east pins in cycle 5, when no other operation contends. That is one cycle inside the limit of six, and the spare cycle is kept as margin.
 
 Selection in IS
 ---------------
@@ -349,7 +349,7 @@ The west ingress uses one credit per class: request, snoop, hint and ack, return
 
 The west egress has three credit classes: invalidations, grants and releases, and responses, returned on ``mesh_out_credit[0]`` to ``[2]``. The block's counters start at 4 for each class after ``rst_n``, which is the depth of the mesh stop's buffers. One egress flit leaves per cycle. The classes with a message and a credit take turns in a fixed rotation (invalidation, grant and release, response).
 
-The east side uses valid and ready in both directions. A transfer takes place in a cycle in which valid and ready are both high at the pins. ``llc_req_ready`` is high when the skid buffer has a free slot, and a parked LLC request keeps its slot. The LLC result queue holds 8 results, the response queue 8 responses and the grant and release queue 8 messages.
+The east side uses valid and ready in both directions. A transfer takes place in a cycle in which valid and ready are both high at the pins. ``llc_req_ready`` comes from a register and is high while the request buffer can take a request in that cycle. A request is registered at the pins before it is presented to IS, and a parked LLC request keeps its slot. ``llc_res_ready`` is the one input that acts on logic ahead of a register: it selects whether the east output register loads the next result, because a transfer takes place in the cycle in which valid and ready are both high. The LLC result queue holds 8 results, the response queue 8 responses and the grant and release queue 8 messages.
 
 Memory BIST and scan
 ====================
@@ -398,7 +398,7 @@ At the slow corner (SS, 0.63 V, 100 C) the period of 1,250 ps less 30 ps of unce
    * - IS to the farthest macro pins
      - arbitration, 240 um of wire, the collar multiplexer and 55 ps of setup, about 520 ps
    * - LLC request to the farthest macro pins
-     - 430 um of wire from the east skid buffer, about 670 ps
+     - 430 um of wire from the east request buffer, about 670 ps
    * - macro to RD register
      - 240 ps access, 30 ps of wire, half multiplexer and a 64-bit syndrome, about 520 ps
    * - tracker match
