@@ -31,7 +31,8 @@ module rfo_llc_if import rfo_pkg::*; #(
   output logic [3:0] result_free
 );
 
-  localparam int SLOTS = 2;
+  localparam int SLOTS = 8;
+  localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int REQUEST_BITS = 51;
   localparam int RESULTS = 8;
   localparam int QUEUED = RESULTS - 1;
@@ -53,27 +54,19 @@ module rfo_llc_if import rfo_pkg::*; #(
   logic [SLOTS-1:0] older [SLOTS];
 
   // Find the lowest free slot
-  logic free_slot;
+  logic [SLOT_BITS-1:0] free_slot;
   logic accept;
 
-  assign free_slot = valid[0];
-  assign accept = llc_req_valid && llc_req_ready;
-
-  // Decode the requests
-  lookup_t decoded [SLOTS];
-
-  for (genvar i = 0; i < SLOTS; i++) begin : decode
-    always_comb begin
-      case (request[i][1:0])
-        2'd1: decoded[i].kind = KIND_EVICT;
-        2'd2: decoded[i].kind = KIND_DROP;
-        default: decoded[i].kind = KIND_QUERY;
-      endcase
+  always_comb begin
+    free_slot = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (!valid[i]) begin
+        free_slot = SLOT_BITS'(i);
+      end
     end
-    assign decoded[i].core = request[i][6:2];
-    assign decoded[i].transaction = request[i][14:7];
-    assign decoded[i].line = request[i][50:15];
   end
+
+  assign accept = llc_req_valid && llc_req_ready;
 
   // Find the oldest ready slot of each set half
   logic [SLOTS-1:0] ready;
@@ -106,28 +99,64 @@ module rfo_llc_if import rfo_pkg::*; #(
   assign pick_lower = use_lower && (!use_upper || |ahead_of_upper);
   assign pick = pick_lower ? oldest_lower : use_upper ? oldest_upper : '0;
 
-  assign lookup_valid = use_lower || use_upper;
-  assign lookup = pick[1] ? decoded[1] : decoded[0];
-  assign lookup_slot = {2'b00, pick[1]};
-
-  // Match the outcome to this source
-  logic finish;
-
-  assign finish = outcome_valid && outcome_source == SOURCE_LLC;
-
-  // Update the slots and the ready register
-  logic [SLOTS-1:0] valid_next;
+  // Select the raw request and its slot, then decode once
+  logic [REQUEST_BITS-1:0] chosen;
+  logic [2:0] chosen_slot;
 
   always_comb begin
-    valid_next = valid;
-    if (finish && outcome == OUTCOME_DONE) begin
-      valid_next[outcome_slot[0]] = 1'b0;
-    end
-    if (accept) begin
-      valid_next[free_slot] = 1'b1;
+    chosen = '0;
+    chosen_slot = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      chosen = chosen | ({REQUEST_BITS{pick[i]}} & request[i]);
+      chosen_slot = chosen_slot | ({3{pick[i]}} & 3'(i));
     end
   end
 
+  always_comb begin
+    case (chosen[1:0])
+      2'd1: lookup.kind = KIND_EVICT;
+      2'd2: lookup.kind = KIND_DROP;
+      default: lookup.kind = KIND_QUERY;
+    endcase
+  end
+
+  assign lookup.core = chosen[6:2];
+  assign lookup.transaction = chosen[14:7];
+  assign lookup.line = chosen[50:15];
+  assign lookup_valid = use_lower || use_upper;
+  assign lookup_slot = chosen_slot;
+
+  // Match the outcome to this source
+  logic finish;
+  logic [SLOTS-1:0] done;
+
+  assign finish = outcome_valid && outcome_source == SOURCE_LLC;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : retire
+    assign done[i] = finish && outcome == OUTCOME_DONE && outcome_slot == 3'(i);
+  end
+
+  // Count the slots free after this cycle's DONE outcomes. An accepted request
+  // takes one of them, so llc_req_valid enters only the last gate before the
+  // ready register.
+  logic [SLOTS-1:0] free_after;
+  logic one_free;
+  logic two_free;
+
+  assign free_after = ~valid | done;
+
+  always_comb begin
+    one_free = 1'b0;
+    two_free = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (free_after[i]) begin
+        two_free = two_free || one_free;
+        one_free = 1'b1;
+      end
+    end
+  end
+
+  // Update the slots and the ready register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
@@ -141,8 +170,7 @@ module rfo_llc_if import rfo_pkg::*; #(
         older[i] <= '0;
       end
     end else begin
-      valid <= valid_next;
-      llc_req_ready <= init_done && !(&valid_next);
+      llc_req_ready <= init_done && (two_free || (one_free && !accept));
 
       for (int i = 0; i < SLOTS; i++) begin
         // Wake a parked slot
@@ -159,6 +187,9 @@ module rfo_llc_if import rfo_pkg::*; #(
         if (finish && outcome_slot == 3'(i)) begin
           in_flight[i] <= 1'b0;
           case (outcome)
+            OUTCOME_DONE: begin
+              valid[i] <= 1'b0;
+            end
             OUTCOME_PARK: begin
               parked[i] <= !freed[outcome_entry];
               wait_any[i] <= 1'b0;
@@ -173,11 +204,12 @@ module rfo_llc_if import rfo_pkg::*; #(
           endcase
         end
 
-        // Take the request at the pins into the free slot
+        // Take the request at the pins into the free slot, younger than every slot held
         if (accept) begin
           older[i][free_slot] <= 1'b0;
         end
-        if (accept && free_slot == 1'(i)) begin
+        if (accept && free_slot == SLOT_BITS'(i)) begin
+          valid[i] <= 1'b1;
           in_flight[i] <= 1'b0;
           parked[i] <= 1'b0;
           wait_any[i] <= 1'b0;

@@ -7,6 +7,7 @@ module rfo_llc_if_tb;
   import rfo_pkg::*;
 
   localparam int ENTRIES = 40;
+  localparam int SLOTS = 8;
   localparam int PIPELINE = 4;
 
   logic clk = 1'b0;
@@ -77,7 +78,7 @@ module rfo_llc_if_tb;
     if (!condition) begin
       errors++;
       if (errors < 20) begin
-        $display("FAIL cycle %0d: %s", cycle, what);
+        $display("FAIL cycle %0d at %0t: %s", cycle, $time, what);
       end
     end
   endtask
@@ -95,14 +96,14 @@ module rfo_llc_if_tb;
     return fields;
   endfunction
 
-  // Reference of the two request slots
-  bit used [2];
-  bit flying [2];
-  bit parked [2];
-  bit wait_any [2];
-  int wait_entry [2];
-  longint age [2];
-  lookup_t payload [2];
+  // Reference of the request slots
+  bit used [SLOTS];
+  bit flying [SLOTS];
+  bit parked [SLOTS];
+  bit wait_any [SLOTS];
+  int wait_entry [SLOTS];
+  longint age [SLOTS];
+  lookup_t payload [SLOTS];
   longint arrivals = 0;
   int due_slot [int];
 
@@ -124,7 +125,7 @@ module rfo_llc_if_tb;
   function automatic int oldest_eligible();
     int best;
     best = -1;
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < SLOTS; i++) begin
       if (used[i] && !flying[i] && !parked[i] && !half_busy[payload[i].line[8]]) begin
         if (best < 0 || age[i] < age[best]) begin
           best = i;
@@ -132,6 +133,29 @@ module rfo_llc_if_tb;
       end
     end
     return best;
+  endfunction
+
+  function automatic int slots_held();
+    int count;
+    count = 0;
+    for (int i = 0; i < SLOTS; i++) begin
+      count += int'(used[i]);
+    end
+    return count;
+  endfunction
+
+  function automatic int lowest_free();
+    for (int i = 0; i < SLOTS; i++) begin
+      if (!used[i]) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Build a request from its fields
+  function automatic logic [63:0] encode(input int opcode, input int core, input int transaction, input logic [35:0] line);
+    return {13'h0, line, 8'(transaction), 5'(core), 2'(opcode)};
   endfunction
 
   // Run one cycle of random traffic on both sides
@@ -184,7 +208,7 @@ module rfo_llc_if_tb;
 
     // Check the request side
     expected = oldest_eligible();
-    check(llc_req_ready === (init_done && !(used[0] && used[1])), "llc_req_ready");
+    check(llc_req_ready === (init_done && slots_held() < SLOTS), $sformatf("llc_req_ready %b with %0d slots held", llc_req_ready, slots_held()));
     check(lookup_valid === (expected >= 0), "lookup_valid");
     if (expected >= 0) begin
       check(lookup_slot === 3'(expected) && lookup === payload[expected],
@@ -202,8 +226,8 @@ module rfo_llc_if_tb;
     #1;
 
     // Step the reference
-    first_free = used[0] ? 1 : 0;
-    for (int i = 0; i < 2; i++) begin
+    first_free = lowest_free();
+    for (int i = 0; i < SLOTS; i++) begin
       if (parked[i] && (wait_any[i] ? |entry_freed : entry_freed[wait_entry[i]])) begin
         parked[i] = 0;
       end
@@ -230,6 +254,8 @@ module rfo_llc_if_tb;
       endcase
     end
     if (llc_req_valid && llc_req_ready) begin
+      check(first_free >= 0, "request accepted with every slot held");
+      first_free = first_free < 0 ? 0 : first_free;
       used[first_free] = 1;
       flying[first_free] = 0;
       parked[first_free] = 0;
@@ -249,12 +275,79 @@ module rfo_llc_if_tb;
     cycle++;
   endtask
 
+  // Offer a request every cycle, issue every candidate and send DONE a fixed
+  // number of cycles after the issue
+  task automatic sustain(input int delay, input int cycles);
+    int done_at [int];
+    lookup_t waiting [$];
+    int accepts;
+    int held;
+    int peak;
+    bit accepted_now;
+
+    $display("sustained: back-to-back requests with DONE %0d cycles after issue, %0d cycles", delay, cycles);
+    accepts = 0;
+    held = 0;
+    peak = 0;
+    half_busy = '0;
+    entry_freed = '0;
+    result_push = 1'b0;
+    for (int n = 0; n < cycles + delay + 4; n++) begin
+      @(negedge clk);
+      llc_req_valid = n < cycles;
+      llc_req_data = encode($urandom_range(0, 3), $urandom_range(0, 23), $urandom_range(0, 255), {$urandom, $urandom});
+      outcome_valid = done_at.exists(n);
+      if (outcome_valid) begin
+        outcome_slot = 3'(done_at[n]);
+        outcome = OUTCOME_DONE;
+        done_at.delete(n);
+      end
+      #1;
+
+      // Check the ready register and the candidate order
+      if (n < cycles) begin
+        check(llc_req_ready === 1'b1, $sformatf("llc_req_ready low in back-to-back traffic with %0d slots held", held));
+      end
+      if (waiting.size() > 0) begin
+        check(lookup_valid === 1'b1 && lookup === waiting[0], "back-to-back candidate missing or out of order");
+      end else begin
+        check(lookup_valid === 1'b0, "candidate with no request waiting");
+      end
+
+      // Issue the candidate and count the slots held after this cycle
+      take = lookup_valid;
+      if (take) begin
+        done_at[n + delay] = int'(lookup_slot);
+        void'(waiting.pop_front());
+      end
+      accepted_now = llc_req_valid && llc_req_ready;
+      if (accepted_now) begin
+        waiting.push_back(decode(llc_req_data));
+        accepts++;
+      end
+      held += int'(accepted_now) - int'(outcome_valid);
+      peak = held > peak ? held : peak;
+      cycle++;
+    end
+    @(negedge clk);
+    take = 1'b0;
+    outcome_valid = 1'b0;
+    llc_req_valid = 1'b0;
+    #1;
+    $display("sustained: %0d requests accepted in %0d cycles, %0d per 100 cycles, at most %0d slots held",
+             accepts, cycles, accepts * 100 / cycles, peak);
+    check(accepts == cycles, $sformatf("%0d requests accepted in %0d cycles", accepts, cycles));
+    check(held == 0 && lookup_valid === 1'b0 && llc_req_ready === 1'b1, "slots held after the sustained run");
+  endtask
+
   initial begin
+    lookup_t expected;
+
     $display("reset: llc_req_ready low until init_done");
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     llc_req_valid = 1'b1;
-    llc_req_data = 64'h0000_1234_5678_9a81;
+    llc_req_data = encode(0, 3, 8'h10, 36'h0_abc0_0000);
     repeat (5) begin
       @(negedge clk);
       #1;
@@ -272,62 +365,130 @@ module rfo_llc_if_tb;
     check(llc_req_ready === 1'b1, "llc_req_ready not high after init_done");
     check(lookup_valid === 1'b0, "request presented in the cycle it was accepted");
     payload[0] = decode(llc_req_data);
-    @(negedge clk);
-    llc_req_data = 64'h0007_0000_0000_0102;
-    #1;
-    check(lookup_valid === 1'b1 && lookup_slot === 3'd0 && lookup === payload[0], "request not presented in the next cycle");
-    check(lookup.kind === KIND_EVICT, "opcode 1 is an eviction");
-    payload[1] = decode(llc_req_data);
-    @(negedge clk);
-    llc_req_valid = 1'b0;
-    #1;
-    check(llc_req_ready === 1'b0, "llc_req_ready high with both slots held");
-    check(lookup_slot === 3'd0, "older slot first");
 
-    // Park the first slot, replay it, and wake it
+    // Fill every slot back to back, then hold a request against llc_req_ready low.
+    // Slot n takes opcode n mod 4 and set half n mod 2.
+    $display("fill: %0d requests back to back, oldest presented first", SLOTS);
+    for (int n = 1; n < SLOTS; n++) begin
+      @(negedge clk);
+      llc_req_data = encode(n % 4, n, 8'h10 + n, 36'h0_abc0_0000 | (36'(n % 2) << 8) | 36'(n));
+      #1;
+      check(llc_req_ready === 1'b1, $sformatf("llc_req_ready low with %0d slots held", n));
+      check(lookup_valid === 1'b1 && lookup_slot === 3'd0 && lookup === payload[0],
+            $sformatf("oldest slot not presented with %0d slots held", n));
+      payload[n] = decode(llc_req_data);
+    end
+    for (int n = 0; n < 3; n++) begin
+      @(negedge clk);
+      llc_req_data = encode(3, 23, 8'hff, 36'h0_dead_0000);
+      #1;
+      check(llc_req_ready === 1'b0, "llc_req_ready high with every slot held");
+      check(lookup_slot === 3'd0, "older slot not first");
+    end
+    for (int n = 0; n < SLOTS; n++) begin
+      used[n] = 1;
+      flying[n] = 0;
+      parked[n] = 0;
+      age[n] = arrivals++;
+    end
+    check(payload[1].kind === KIND_EVICT && payload[2].kind === KIND_DROP && payload[3].kind === KIND_QUERY,
+          "opcode decode of the directed requests");
+    llc_req_valid = 1'b0;
+
+    // Park the oldest slot, replay the next, and wake the first
     $display("outcomes: park, replay and wake of LLC requests");
     take = 1'b1;
     @(negedge clk);
-    take = 1'b0;
     #1;
     check(lookup_valid === 1'b1 && lookup_slot === 3'd1 && lookup === payload[1], "second slot not presented");
-    take = 1'b1;
     @(negedge clk);
     take = 1'b0;
     outcome_valid = 1'b1;
     outcome_slot = 3'd0;
     outcome = OUTCOME_PARK;
     outcome_entry = 6'd39;
+    #1;
+    check(lookup_valid === 1'b1 && lookup_slot === 3'd2, "third slot not presented while both older slots are in flight");
     @(negedge clk);
     outcome_slot = 3'd1;
     outcome = OUTCOME_REPLAY;
     #1;
-    check(lookup_valid === 1'b0, "parked slot presented");
+    check(lookup_valid === 1'b1 && lookup_slot === 3'd2, "parked slot presented");
     @(negedge clk);
     outcome_valid = 1'b0;
     entry_freed = ENTRIES'(1) << 39;
     #1;
-    check(lookup_valid === 1'b1 && lookup_slot === 3'd1, "replayed slot not presented");
+    check(lookup_valid === 1'b1 && lookup_slot === 3'd1, "replayed slot not presented ahead of younger slots");
     @(negedge clk);
     entry_freed = '0;
     #1;
     check(lookup_valid === 1'b1 && lookup_slot === 3'd0, "woken older slot not presented first");
-    half_busy[payload[0].line[8]] = 1'b1;
+    half_busy[0] = 1'b1;
     #1;
-    check(lookup_valid === (payload[1].line[8] != payload[0].line[8]), "busy half not skipped");
+    check(lookup_valid === 1'b1 && lookup_slot === 3'd1, "busy half not skipped for the oldest slot of the other half");
+    half_busy[1] = 1'b1;
+    #1;
+    check(lookup_valid === 1'b0, "candidate presented with both halves busy");
     half_busy = '0;
+    #1;
+
+    // Free two slots while the last free one fills: llc_req_ready stays high
+    $display("ready: DONE in the cycle the last free slot fills");
     take = 1'b1;
     @(negedge clk);
-    take = 1'b0;
     outcome_valid = 1'b1;
     outcome_slot = 3'd0;
     outcome = OUTCOME_DONE;
     #1;
+    check(lookup_valid === 1'b1 && lookup_slot === 3'd1, "second slot not presented with the oldest in flight");
     check(llc_req_ready === 1'b0, "llc_req_ready before the slot is freed");
     @(negedge clk);
-    outcome_valid = 1'b0;
+    take = 1'b0;
+    outcome_slot = 3'd1;
+    llc_req_valid = 1'b1;
+    llc_req_data = encode(0, 5, 8'h20, 36'h0_abc0_0100);
     #1;
     check(llc_req_ready === 1'b1, "llc_req_ready not high in the cycle after the slot was freed");
+    @(negedge clk);
+    outcome_valid = 1'b0;
+    llc_req_data = encode(1, 6, 8'h21, 36'h0_abc0_0000);
+    #1;
+    check(llc_req_ready === 1'b1, "llc_req_ready low although a DONE freed a slot as the last free slot filled");
+    check(lookup_valid === 1'b1 && lookup_slot === 3'd2, "third slot not the oldest after two were freed");
+    @(negedge clk);
+    llc_req_data = encode(2, 7, 8'h22, 36'h0_abc0_0000);
+    #1;
+    check(llc_req_ready === 1'b0, "llc_req_ready high after the last free slot filled");
+    @(negedge clk);
+    llc_req_valid = 1'b0;
+    #1;
+    check(llc_req_ready === 1'b0, "llc_req_ready high with every slot held");
+
+    // Drain in age order: slots 2 to 7, then the two refilled ones
+    $display("drain: every slot issued and retired in age order");
+    for (int n = 0; n < SLOTS; n++) begin
+      int slot;
+      slot = n < SLOTS - 2 ? n + 2 : n - (SLOTS - 2);
+      check(lookup_valid === 1'b1 && int'(lookup_slot) == slot, $sformatf("drain presented slot %0d, expected %0d", lookup_slot, slot));
+      if (slot == 0) begin
+        expected = decode(encode(0, 5, 8'h20, 36'h0_abc0_0100));
+        check(lookup === expected, "refilled slot 0 payload");
+      end
+      take = 1'b1;
+      @(negedge clk);
+      take = 1'b0;
+      outcome_valid = 1'b1;
+      outcome_slot = 3'(slot);
+      outcome = OUTCOME_DONE;
+      @(negedge clk);
+      outcome_valid = 1'b0;
+      #1;
+      check(llc_req_ready === 1'b1, "llc_req_ready low after a DONE");
+    end
+    check(lookup_valid === 1'b0, "candidate left after draining");
+    for (int n = 0; n < SLOTS; n++) begin
+      used[n] = 0;
+    end
 
     // A result pushed in cycle 4 is at the pins in cycle 5
     $display("latency: result pushed in cycle 4 at the pins in cycle 5");
@@ -374,18 +535,10 @@ module rfo_llc_if_tb;
     end
     check(llc_res_valid === 1'b0, "results left over");
 
-    // Let the reference start from the state reached
-    used[0] = 0;
-    used[1] = 1;
-    flying[1] = 0;
-    parked[1] = 0;
-    age[1] = arrivals++;
-    outcome_valid = 1'b1;
-    outcome_slot = 3'd1;
-    outcome = OUTCOME_DONE;
-    @(negedge clk);
-    outcome_valid = 1'b0;
-    used[1] = 0;
+    // One request per cycle with DONE at the end of the pipeline, and at the
+    // longest delay that eight slots still cover
+    sustain(PIPELINE, 400);
+    sustain(SLOTS - 2, 400);
 
     // Random traffic on both sides
     $display("random: 20000 cycles");
@@ -397,7 +550,7 @@ module rfo_llc_if_tb;
       step(1);
     end
     $display("random: %0d requests accepted, %0d results delivered", accepted, delivered);
-    check(!used[0] && !used[1], "slots held after draining");
+    check(slots_held() == 0, "slots held after draining");
 
     if (errors == 0) begin
       $display("rfo_llc_if unit test PASS");
