@@ -1,0 +1,61 @@
+{
+  "top": "kilgore_rfo",
+  "files": [
+    "rtl/rfo_pkg.sv",
+    "rtl/rfo_ecc_pkg.sv",
+    "rtl/rfo_pipe_pkg.sv",
+    "rtl/rfo_clock_gate.sv",
+    "rtl/rfo_mbist_collar.sv",
+    "rtl/rfo_sram_sp.sv",
+    "rtl/rfo_sram_1r1w.sv",
+    "rtl/rfo_mbist_ctrl.sv",
+    "rtl/rfo_regs.sv",
+    "rtl/rfo_mesh_in.sv",
+    "rtl/rfo_hint_queue.sv",
+    "rtl/rfo_mesh_out.sv",
+    "rtl/rfo_llc_if.sv",
+    "rtl/rfo_issue.sv",
+    "rtl/rfo_filter.sv",
+    "rtl/rfo_tracker.sv",
+    "rtl/rfo_resolve.sv",
+    "rtl/rfo_inval.sv",
+    "rtl/kilgore_rfo.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": null,
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_64x64",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/kilgore_rfo_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,275 @@
+// Snoop filter ways, replacement state and initialisation sweep
+
+module rfo_filter
+  import rfo_pkg::*;
+  import rfo_pipe_pkg::*;
+  import rfo_ecc_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  output logic init_done,
+  output logic [1:0] half_busy,
+
+  input  logic [1:0] read_half,
+  input  logic [7:0] read_row,
+  input  logic [7:0] read_ways,
+  input  logic read_replacement,
+
+  input  logic [LINE_BITS-1:0] rd_line,
+  input  logic [2:0] rd_way,
+
+  output logic [7:0] way_valid,
+  output logic [7:0] way_hit,
+  output entry_data_t way_data [8],
+  output logic [7:0] way_single,
+  output logic [7:0] way_double,
+  output logic [23:0] ages,
+  output logic [63:0] diag_word,
+
+  input  logic write_valid,
+  input  logic [2:0] write_way,
+  input  entry_data_t write_data,
+  input  logic [23:0] write_ages,
+  input  logic write_raw_valid,
+  input  logic [63:0] write_raw,
+
+  input  logic test_mode,
+  input  logic bist_mode,
+  input  logic [1:0] bist_run,
+  input  logic [15:0] bist_bus,
+  output logic [17:0] bist_fail
+);
+
+  logic [63:0] way_rdata [2][8];
+  logic [31:0] replacement_rdata [2];
+
+  // Macro port registers, loaded at the end of DC and driving the writes of RS
+  logic [1:0] port_write;
+  logic [7:0] port_row;
+  logic [7:0] port_ways;
+  logic port_replacement;
+  logic port_raw_valid;
+  logic [63:0] port_raw;
+  entry_data_t port_data;
+  logic [23:0] port_ages;
+  logic [2:0] port_way;
+  logic [8:0] port_set;
+  logic port_forward;
+
+  logic sweep_active;
+  logic [8:0] sweep_count;
+
+  logic [63:0] port_word;
+
+  assign half_busy = port_write;
+  assign port_word = port_raw_valid ? port_raw : ecc_encode(port_data);
+
+  // Filter and replacement macros of both set halves
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [7:0] half_addr;
+
+    assign half_addr = port_write[h] ? port_row : read_row;
+
+    for (genvar w = 0; w < WAYS; w++) begin : g_way
+      rfo_sram_sp #(.WORDS(256), .BITS(64)) u_way (
+        .clk(clk),
+        .rst_n(rst_n),
+        .ce((port_write[h] && port_ways[w]) || (read_half[h] && read_ways[w])),
+        .we(port_write[h] && port_ways[w]),
+        .addr(half_addr),
+        .wdata(port_word),
+        .rdata(way_rdata[h][w]),
+        .test_mode(test_mode),
+        .bist_mode(bist_mode),
+        .bist_run(bist_run[h]),
+        .bist_bus(bist_bus),
+        .bist_fail(bist_fail[h*8 + w])
+      );
+    end
+
+    rfo_sram_sp #(.WORDS(256), .BITS(32)) u_replacement (
+      .clk(clk),
+      .rst_n(rst_n),
+      .ce((port_write[h] && port_replacement) || (read_half[h] && read_replacement)),
+      .we(port_write[h] && port_replacement),
+      .addr(half_addr),
+      .wdata({8'h00, port_ages}),
+      .rdata(replacement_rdata[h]),
+      .test_mode(test_mode),
+      .bist_mode(bist_mode),
+      .bist_run(bist_run[h]),
+      .bist_bus(bist_bus),
+      .bist_fail(bist_fail[16 + h])
+    );
+  end
+
+  // Initialisation sweep, one row of one half per cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b1;
+      sweep_count <= '0;
+      init_done <= 1'b0;
+    end else if (sweep_active) begin
+      sweep_count <= sweep_count + 9'd1;
+      if (sweep_count == 9'd511) begin
+        sweep_active <= 1'b0;
+        init_done <= 1'b1;
+      end
+    end
+  end
+
+  // RD: half select, syndrome and raw tag compare per way
+  logic [63:0] dc_raw [8];
+  logic [CHECK_BITS:0] dc_syndrome [8];
+  logic [7:0] dc_raw_equal;
+  logic [23:0] dc_replacement;
+  logic [8:0] dc_set;
+  logic [TAG_BITS-1:0] dc_tag;
+  logic [2:0] dc_way;
+  logic dc_same_set;
+  logic dc_history;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int w = 0; w < WAYS; w++) begin
+        dc_raw[w] <= '0;
+        dc_syndrome[w] <= '0;
+      end
+      dc_raw_equal <= '0;
+      dc_replacement <= '0;
+      dc_set <= '0;
+      dc_tag <= '0;
+      dc_way <= '0;
+      dc_same_set <= 1'b0;
+      dc_history <= 1'b0;
+    end else begin
+      for (int w = 0; w < WAYS; w++) begin
+        dc_raw[w] <= way_rdata[rd_line[8]][w];
+        dc_syndrome[w] <= ecc_syndrome(way_rdata[rd_line[8]][w]);
+        dc_raw_equal[w] <= way_rdata[rd_line[8]][w][TAG_BITS-1:0] == rd_line[LINE_BITS-1:SET_BITS];
+      end
+      dc_replacement <= replacement_rdata[rd_line[8]][23:0];
+      dc_set <= rd_line[SET_BITS-1:0];
+      dc_tag <= rd_line[LINE_BITS-1:SET_BITS];
+      dc_way <= rd_way;
+      dc_same_set <= rd_line[SET_BITS-1:0] == dc_set;
+      dc_history <= port_forward && (rd_line[SET_BITS-1:0] == port_set);
+    end
+  end
+
+  // Write history, the RS write of the cycle before
+  logic [2:0] history_way;
+  entry_data_t history_data;
+  logic [23:0] history_ages;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      history_way <= '0;
+      history_data <= '0;
+      history_ages <= '0;
+    end else begin
+      history_way <= port_way;
+      history_data <= port_data;
+      history_ages <= port_ages;
+    end
+  end
+
+  // DC: correction and forwarding per way
+  logic forward_port;
+  logic port_tag_equal;
+  logic history_tag_equal;
+
+  assign forward_port = dc_same_set && port_forward;
+  assign port_tag_equal = port_data[TAG_BITS-1:0] == dc_tag;
+  assign history_tag_equal = history_data[TAG_BITS-1:0] == dc_tag;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_decode
+    logic [DATA_BITS-1:0] flip;
+    entry_data_t corrected;
+    logic tag_flipped;
+    logic macro_tag_equal;
+    logic from_port;
+    logic from_history;
+    logic tag_equal;
+
+    assign flip = ecc_flip(dc_syndrome[w]);
+    assign corrected = dc_raw[w][DATA_BITS-1:0] ^ flip;
+    assign tag_flipped = |flip[TAG_BITS-1:0];
+    assign macro_tag_equal = tag_flipped ? (corrected[TAG_BITS-1:0] == dc_tag) : dc_raw_equal[w];
+
+    assign from_port = forward_port && (port_way == 3'(w));
+    assign from_history = dc_history && (history_way == 3'(w)) && !from_port;
+
+    always_comb begin
+      if (from_port) begin
+        way_data[w] = port_data;
+        tag_equal = port_tag_equal;
+      end else if (from_history) begin
+        way_data[w] = history_data;
+        tag_equal = history_tag_equal;
+      end else begin
+        way_data[w] = corrected;
+        tag_equal = macro_tag_equal;
+      end
+    end
+
+    assign way_single[w] = ecc_single(dc_syndrome[w]) && !from_port && !from_history;
+    assign way_double[w] = ecc_double(dc_syndrome[w]) && !from_port && !from_history;
+    assign way_valid[w] = way_data[w][FIELD_VALID] && (|way_data[w][56:FIELD_SHARERS]) && !way_double[w];
+    assign way_hit[w] = way_valid[w] && tag_equal;
+  end
+
+  always_comb begin
+    if (forward_port) begin
+      ages = port_ages;
+    end else if (dc_history) begin
+      ages = history_ages;
+    end else begin
+      ages = dc_replacement;
+    end
+  end
+
+  assign diag_word = dc_raw[dc_way];
+
+  // Load the RS port registers from the sweep or from the DC decision
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_write <= '0;
+      port_row <= '0;
+      port_ways <= '0;
+      port_replacement <= 1'b0;
+      port_raw_valid <= 1'b0;
+      port_raw <= '0;
+      port_data <= '0;
+      port_ages <= '0;
+      port_way <= '0;
+      port_set <= '0;
+      port_forward <= 1'b0;
+    end else if (sweep_active) begin
+      port_write <= {sweep_count[8], !sweep_count[8]};
+      port_row <= sweep_count[7:0];
+      port_ways <= 8'hFF;
+      port_replacement <= 1'b1;
+      port_raw_valid <= 1'b0;
+      port_raw <= '0;
+      port_data <= '0;
+      port_ages <= '0;
+      port_way <= '0;
+      port_set <= sweep_count;
+      port_forward <= 1'b0;
+    end else begin
+      port_write <= {2{write_valid || write_raw_valid}} & {dc_set[8], !dc_set[8]};
+      port_row <= dc_set[7:0];
+      port_ways <= 8'(1) << write_way;
+      port_replacement <= write_valid;
+      port_raw_valid <= write_raw_valid;
+      port_raw <= write_raw;
+      port_data <= write_data;
+      port_ages <= write_ages;
+      port_way <= write_way;
+      port_set <= dc_set;
+      port_forward <= write_valid;
+    end
+  end
+
+endmodule
