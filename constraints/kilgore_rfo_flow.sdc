@@ -1,0 +1,12 @@
+# kilgore_rfo implementation constraints
+
+# The flow times func, bist and scan paths together, so scan_en, test_mode
+# and bist_mode stay free and shift paths get hold repair as well.
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ORFS reads a copy of this file from its results folder, so the shared
+# files are found through CONSTRAINTS_DIR.
+source $::env(CONSTRAINTS_DIR)/kilgore_rfo_common.sdc
+source $::env(CONSTRAINTS_DIR)/kilgore_rfo_at_speed.sdc

@@ -1,0 +1,98 @@
+# kilgore_rfo implementation flow
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 4
+FLOW_BUILD := build/flow
+FLOW_RUN = set -eo pipefail; mkdir -p $(@D); start=$$(date +%s);
+FLOW_TIME = ; echo "$$(( $$(date +%s) - start ))" > $(@D)/seconds; echo "$(@D): $$(cat $(@D)/seconds) s"
+OPENROAD_STAGE = CONSTRAINTS_DIR=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME) FLOORPLAN_OUTLINE="$(FLOORPLAN_OUTLINE)" \
+	openroad -no_init -threads $(FLOW_THREADS) -exit
+
+# RTL from design.json, unless FLOW_RTL names other files
+FLOW_RTL ?= $(if $(wildcard design.json),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+FLOW_RTL_INC = $(if $(wildcard design.json),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json')).get('inc') or []))"))
+
+# Outline in um, width then height; empty derives it from the synthesised area
+FLOORPLAN_OUTLINE ?=
+
+# The platform's list is given again because it overwrites DONT_USE_CELLS.
+# DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS_WORK = $(CURDIR)/$(FLOW_BUILD)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/kilgore_rfo/base
+ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	VERILOG_FILES="$(abspath $(FLOW_RTL))" VERILOG_INCLUDE_DIRS="$(abspath $(FLOW_RTL_INC))"
+
+FLOW_SDC = $(wildcard constraints/*.sdc)
+
+# Rewrite a stage's input hash only when the content changes, so a stage
+# reruns when its inputs differ and not when files were merely touched.
+define input_hash
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+.PHONY: flow_force synth floorplan power scan place_global place flow_ci check_floorplan test_check_floorplan early timing_modes
+flow_force:
+
+$(FLOW_BUILD)/synth/inputs.sha: flow_force
+	@test -n "$(strip $(FLOW_RTL))" || { echo "flow: no RTL (design.json is missing; set FLOW_RTL)"; exit 1; }
+	$(call input_hash,$(FLOW_RTL) flow/config.mk $(FLOW_SDC),$(FLOW_RTL) $(FLOW_RTL_INC) $(FLOW_DONT_USE))
+
+$(FLOW_BUILD)/synth/kilgore_rfo.v: $(FLOW_BUILD)/synth/inputs.sha
+	$(FLOW_RUN) rm -rf $(ORFS_WORK)/results $(ORFS_WORK)/logs $(ORFS_WORK)/reports $(ORFS_WORK)/objects; \
+	CONSTRAINTS_DIR=$(CURDIR)/constraints $(ORFS_MAKE) synth 2>&1 | tee $(@D)/synth.log; \
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@; \
+	cp $(ORFS_WORK)/reports/asap7/kilgore_rfo/base/synth_stat.txt $(@D)/synth_stat.txt \
+	$(FLOW_TIME)
+
+synth: $(FLOW_BUILD)/synth/kilgore_rfo.v
+
+# Stages of the project's own scripts: name, previous stage, scripts
+define flow_stage
+$(FLOW_BUILD)/$(1)/inputs.sha: $(FLOW_BUILD)/$(2)/inputs.sha flow_force
+	$$(call input_hash,$(FLOW_BUILD)/$(2)/inputs.sha $(3) flow/load.tcl $(FLOW_SDC),$(FLOORPLAN_OUTLINE))
+
+$(FLOW_BUILD)/$(1)/kilgore_rfo.odb: $(FLOW_BUILD)/$(1)/inputs.sha | $(FLOW_BUILD)/$(2)/$(4)
+	$$(FLOW_RUN) rm -f $$@; $$(OPENROAD_STAGE) flow/$(1).tcl 2>&1 | tee $$(@D)/$(1).log $$(FLOW_TIME)
+
+$(1): $(FLOW_BUILD)/$(1)/kilgore_rfo.odb
+endef
+
+$(eval $(call flow_stage,floorplan,synth,flow/floorplan.tcl flow/pins.tcl,kilgore_rfo.v))
+$(eval $(call flow_stage,power,floorplan,flow/power.tcl,kilgore_rfo.odb))
+$(eval $(call flow_stage,scan,power,flow/scan.tcl,kilgore_rfo.odb))
+$(eval $(call flow_stage,place_global,scan,flow/place_global.tcl flow/pins.tcl flow/scan_stitch.tcl,kilgore_rfo.odb))
+$(eval $(call flow_stage,place,place_global,flow/place.tcl flow/report_timing.tcl,kilgore_rfo.odb))
+
+# Floorplan and scan targets on the placed design
+check_floorplan: $(FLOW_BUILD)/place_global/kilgore_rfo.odb
+	set -o pipefail; FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl \
+		2>&1 | tee $(FLOW_BUILD)/place_global/check_floorplan.log
+
+# The checker must fail on each broken database in tests/cases
+test_check_floorplan: $(FLOW_BUILD)/place_global/kilgore_rfo.odb
+	FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) sh tests/cases/check_floorplan/run.sh
+
+# Constraints and taps of every mode on the globally placed design
+early: $(FLOW_BUILD)/place_global/kilgore_rfo.odb
+	signoff run signoff/kilgore_rfo.toml --early $<
+
+# Each mode's SDC against the globally placed netlist: every name matches,
+# and check_setup finds nothing
+timing_modes: $(FLOW_BUILD)/place_global/kilgore_rfo.odb
+	@set -e; for mode in func bist shift flow; do \
+		log=$(FLOW_BUILD)/place_global/check_$$mode.log; \
+		CONSTRAINTS_DIR=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME) FLOW_MODE=$$mode \
+			openroad -no_init -threads $(FLOW_THREADS) -exit flow/check_mode.tcl > $$log 2>&1 \
+			|| { grep -v "STA-1140" $$log | tail -20; echo "timing_modes: $$mode failed"; exit 1; }; \
+		grep "^check_mode" $$log; \
+		if grep -E "not found|matches nothing|no .* matched" $$log; then \
+			echo "timing_modes: $$mode: a constraint matches nothing"; exit 1; fi; \
+	done
+
+# The part of the flow that runs on every landing
+flow_ci: place_global timing_modes check_floorplan test_check_floorplan early

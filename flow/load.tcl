@@ -1,0 +1,45 @@
+# Libraries, netlist or database, and constraints
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macro_names {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64 fakeram7_64x28}
+set vt_tags {L SL}
+
+source $platform/liberty_suppressions.tcl
+
+# Read both corners, the macros' typical views in each
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt $vt_tags {
+    set vt_name [dict get {L LVT SL SLVT R RVT} $vt]
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt_name}_${process}_nldm_*.lib*] {
+        read_liberty -corner $corner $file
+      }
+    }
+  }
+  foreach macro $macro_names {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+
+# Read the stage's input
+if {[file extension $flow_input] eq ".v"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_tags {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_names {
+    read_lef $platform/lef/$macro.lef
+  }
+  read_verilog $flow_input
+  link_design kilgore_rfo
+} else {
+  read_db $flow_input
+}
+
+if {![info exists flow_sdc]} {
+  set flow_sdc $::env(CONSTRAINTS_DIR)/kilgore_rfo_flow.sdc
+}
+read_sdc $flow_sdc
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}

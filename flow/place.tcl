@@ -1,0 +1,24 @@
+# kilgore_rfo detailed placement and timing repair
+
+set flow_input build/flow/place_global/kilgore_rfo.odb
+source flow/load.tcl
+
+# Repair slew, capacitance and long wires
+estimate_parasitics -placement
+repair_design -verbose
+
+# Legalise
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Repair setup as the flow does after placement, then legalise again
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+write_db build/flow/place/kilgore_rfo.odb
+
+source flow/report_timing.tcl

@@ -1,0 +1,23 @@
+# kilgore_rfo global placement and scan stitching
+
+set flow_input build/flow/scan/kilgore_rfo.odb
+source flow/load.tcl
+
+# Buffer the ports, so each has a cell of its own beside its pin
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# Place for wire length alone, then put the pins where the logic wants them
+global_placement -skip_io -density 0.60 -pad_left 0 -pad_right 0
+source flow/pins.tcl
+
+# Place again, driven by timing and routability
+global_placement -density 0.60 -pad_left 0 -pad_right 0 -timing_driven -routability_driven
+
+# Stitch the chains by location
+source flow/scan_stitch.tcl
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+write_db build/flow/place_global/kilgore_rfo.odb
