@@ -304,6 +304,8 @@ The AHB-Lite slave has zero wait states (``ahb_hreadyout`` is always high and ``
      - RW
      - raw bits 63:32
 
+A read returns the value that the register holds at the end of the read's address phase, so a read that directly follows a write to the same register returns the written value. Fields not listed read as zero, and every register returns to its reset value on ``rst_n``. ``DIAG_CTRL`` reads back its set, way and write fields beside the busy bit. While a diagnostic access is busy, writes to ``DIAG_CTRL``, ``DIAG_DATA_LO`` and ``DIAG_DATA_HI`` are ignored. If a corrected and an uncorrectable error are reported in one cycle, ``ECC_LOG`` records the uncorrectable one. An error in the same cycle as the data phase of a write to ``ECC_CORRECTED`` or ``ECC_UNCORRECTED`` is counted by the other counter but not logged.
+
 A diagnostic access is an internal operation. A write stores the 64 raw bits of DIAG_DATA_HI and DIAG_DATA_LO at the set and way without encoding them, and leaves the replacement state alone, so you can plant ECC errors by flipping bits of a word that you read first. A read returns the raw word. A start while busy is ignored.
 
 BIST macro index: 0 to 7 are ways 0 to 7 of set half 0, 8 to 15 are ways 0 to 7 of set half 1, 16 and 17 are replacement macros 0 and 1, 18 is the hint queue and 19 the tracker payload.

@@ -354,11 +354,122 @@ The east side uses valid and ready in both directions. A transfer takes place in
 Memory BIST and scan
 ====================
 
-One controller sits near the AHB registers at the south edge. Each collar registers the controller's broadcast (operation, row, pattern, compare enable) next to its macro, multiplexes it onto the macro inputs when ``bist_mode`` is high, compares the read data with the expected word and keeps a sticky fail bit. ``bist_mode`` is a static pin, so each mode holds the collar multiplexers by case analysis. The read-data pins feed the compare logic but carry no multiplexer.
+Every macro sits in its own wrapper (``rfo_sram_sp`` or ``rfo_sram_1r1w``) together with a
+BIST collar. One controller (``rfo_mbist_ctrl``) beside the register block steps through the
+march and broadcasts each operation on a 16-bit bus. Each collar registers the bus next to its
+macro, expands the data background locally, drives the macro while ``bist_mode`` is high,
+compares the read data with the expected word and keeps a sticky fail bit. In functional mode
+the collar multiplexer passes the functional enable, address and data, and the read data goes
+straight from the macro pins to the functional logic. A functional write reaches a macro only
+while ``test_mode`` is low.
 
-``bist_start``, taken while ``bist_mode`` is high, runs the march on two groups one after the other. Group 0 holds the eight filter macros of set half 0, replacement macro 0 and the tracker payload. Group 1 holds the other set half, replacement macro 1 and the hint queue. BIST therefore never runs more macros at once than a lookup does. All macros of a group step through 256 rows together, and a 64-row macro ignores rows 64 to 255.
+Macros and groups
+~~~~~~~~~~~~~~~~~
 
-The march is March C- (10N) on the solid background, for stuck-at, transition and coupling faults between words. It is followed, for each of six backgrounds, by an element of 6N that writes D, reads D, writes not D, reads not D, writes D and reads D at each row. The six backgrounds separate every pair of bits in a 64-bit word (background ``k`` gives bit ``i`` the value of bit ``k`` of ``i``). Because each bit falls and rises once while every other bit holds each of its two values, a coupling fault between two bits of one word is caught. A shorter 4N element (D, not D) misses a fault in which a falling bit forces another bit low, because the victim bit is never at 1 when the aggressor falls in some backgrounds. A group takes 2,560 + 6 x 1,536 = 11,776 cycles, and both take 23,552 cycles plus set-up, against the limit of 30,000. The fail bit of each macro, done and the cycle count are read over AHB and on ``bist_done`` and ``bist_fail``.
+The macros are tested in two groups, one after the other. All macros of a group run in lock
+step over 256 rows, and a 64-row macro ignores the rows from 64 upward. A group never holds
+more 256x64 macros than one lookup reads.
+
+=======  =====================  ==============================  =====
+index    macro                  use                             group
+=======  =====================  ==============================  =====
+0 to 7   ``fakeram_256x64``     filter ways 0 to 7, set half 0  0
+8 to 15  ``fakeram_256x64``     filter ways 0 to 7, set half 1  1
+16       ``fakeram7_256x32``    replacement state, set half 0   0
+17       ``fakeram7_256x32``    replacement state, set half 1   1
+18       ``fakeregfile_64x64``  hint queue                      1
+19       ``fakeram7_64x28``     tracker payload                 0
+=======  =====================  ==============================  =====
+
+The index is the bit position of the macro in ``BIST_RESULT``.
+
+March
+~~~~~
+
+Each group first runs March C- on the solid background (all zeros, written as 0 and read as 0,
+or inverted to all ones):
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+It then runs one element for each of six further backgrounds D, in ascending address order:
+
+    up(wD, rD, w~D, r~D, wD, rD)
+
+In background k (1 to 6), bit i of a word is bit k-1 of i. For a 64-bit word the backgrounds
+are 0xAAAAAAAAAAAAAAAA, 0xCCCCCCCCCCCCCCCC, 0xF0F0F0F0F0F0F0F0, 0xFF00FF00FF00FF00,
+0xFFFF0000FFFF0000 and 0xFFFFFFFF00000000. Narrower macros use the low bits. Every pair of bits
+in a word is written with opposite values in at least one background.
+
+March C- detects stuck-at faults, transition faults, address decoder faults and coupling
+faults between words. The background elements detect coupling faults between bits of one word.
+Each element writes D again after ~D, so every bit falls from 1 to 0 while the other bits of
+the word hold both values, and the read that follows sees a victim bit that the falling bit
+pulled low. A four-operation element (wD, rD, w~D, r~D) misses some of these faults, for
+example one in which bit 6 falls and pulls bit 7 low.
+
+Cycle count
+~~~~~~~~~~~
+
+A group takes 10 x 256 + 6 x 6 x 256 = 11,776 operations, and both groups 23,552, one
+operation per cycle. ``bist_done`` rises 23,556 cycles after the clock edge that samples
+``bist_start`` high, counted up to and including the edge that sets ``bist_done``. The extra
+four cycles carry the last operation through the collar register, the macro read, the compare
+and the result register. The count is within the specification's limit of 30,000 cycles, with
+6,444 cycles to spare. ``BIST_CYCLES`` reads the same count.
+
+Running BIST
+~~~~~~~~~~~~
+
+1. Hold ``rst_n`` high, ``test_mode`` low and ``bist_mode`` high.
+2. Raise ``bist_start``. The controller starts on the rising edge of ``bist_start`` while
+   ``bist_mode`` is high, and a new rising edge restarts the run from the beginning.
+3. Wait for ``bist_done``. ``bist_fail`` is valid with it. Both hold until the next start or
+   ``rst_n``.
+4. Read ``STATUS``, ``BIST_RESULT`` and ``BIST_CYCLES`` over AHB if you need the failing macros.
+5. Assert ``rst_n`` before functional use. It clears the results, and the initialisation sweep
+   then writes every row of the filter and replacement macros.
+
+Keep ``bist_mode`` high for the whole run. The controller does not watch it after the start, so
+a run in which it falls gives no valid result.
+
+At the start the controller sends a clear, which empties the sticky fail bit of every collar.
+``rst_n`` clears them as well.
+
+BIST bus
+~~~~~~~~
+
+The controller drives the bus and the two group enables (``bist_run[1:0]``) from registers.
+Each collar registers them for one cycle beside its macro, and only the collars of the
+active group enable their macro.
+
+=====  =======  ======================================================
+bits   name     meaning
+=====  =======  ======================================================
+0      ce       an operation in this cycle
+1      we       write (1) or read (0)
+9:2    addr     row, ignored by a 64-row macro when bits 9:8 are not 0
+12:10  pattern  0 solid, 1 to 6 the backgrounds above
+13     invert   complement the background
+14     check    compare the data of this read
+15     clear    clear every sticky fail bit
+=====  =======  ======================================================
+
+A collar compares the read data in the cycle after the macro has read it, against the expected
+word that it pipelined alongside.
+
+Fault planting in simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The simulation models in ``models/`` take up to four faults per run from plusargs, each in the
+macros whose instance path matches a given part of the path. The syntax is at the top of each
+model. For example, ``+bist_fault_0=cf_bits:g_filter[2].u_sram:10:6:7`` makes a falling write
+of bit 6 of word 10 pull bit 7 of that word to 0 in the matching macro. The kinds are ``sa0``,
+``sa1``, ``tf_up``, ``tf_down``, ``cf_words`` and ``cf_bits``. Without these plusargs the models
+are fault-free. A model's read data holds its last value until the next read.
+
+
+Scan
+~~~~
 
 Every flop is a scan flop, collar flops included. The eight chains are stitched by location after placement, from ``scan_in[i]`` to ``scan_out[i]`` on the south edge, and their lengths lie within 5% of each other. ASAP7's scan flop has only an inverted output, so the chains invert, and the stitching records the inversions of each chain. The clock gates' test enable is ``scan_en``. ``test_mode`` holds the functional write enables of every macro low, so scan capture never writes a macro.
 

@@ -1,0 +1,120 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. A second reading added six cases (S1 to S6). The table gives each failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument, and the models are those that ``make model`` runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A competing read of a pre-granted line reached its result before the owner's release ack could return, because nothing let it wait.
+     - serious
+     - Rule 5: the lookup parks, keeps its buffer slot, makes no result and is reissued when the entry is freed.
+     - pipeline model; bench ``compete``
+   * - R2
+     - A core re-read a line between the first and last ack of a hint round, was added to the filter, and the grant then left it with a live copy.
+     - serious
+     - A lookup during ack counting cancels the pre-grant; the entry is freed with no grant and the lookup waits.
+     - protocol model; bench ``compete``
+   * - R3
+     - Hints and claims at one per cycle put a read and a write on the single-port payload macro in one cycle and lost an owner.
+     - serious
+     - Rule 4: one payload access per operation, in C4; the owner is also held in flops.
+     - pipeline model; bench ``hints``
+   * - R4
+     - A claim and a timer expiry of one entry in one cycle released a claimed grant and reused the entry early.
+     - serious
+     - Last ack, expiry and release ack are internal operations through IS; an entry is freed only by a claim, a release ack, a grant ack in closing or a last ack.
+     - both models; bench ``hints``
+   * - R5
+     - With every entry held by hints, a miss in a full set overwrote a victim with sharers and nothing counted their acks.
+     - serious
+     - Every round holds an entry; hints can't take the last four; a lookup that needs an entry and finds none parks.
+     - bench ``tracker``
+   * - R6
+     - Four backgrounds missed coupling inside a word, and seven broke the cycle limit.
+     - serious
+     - March C- on the solid background and a 6N element on each of six backgrounds, 23,552 cycles for both groups.
+     - bench ``bist`` and ``bist_faults``; the goal on ``bench_bist_cycles``
+   * - R7
+     - The filter was never initialised after reset, BIST or scan, so random entries read as live.
+     - serious
+     - An initialisation sweep writes the all-zero codeword to every row in 512 cycles, with the ports closed until it ends.
+     - bench ``reset``; gate-level runs from random and all-ones memories
+   * - R8
+     - A clean hit that updated replacement state wrote a single-port macro while another lookup read it.
+     - minor
+     - Replacement state is written only with a filter write.
+     - pipeline model
+   * - R9
+     - A hint was overtaken by its own store miss and later allocated an entry for a line its core owned.
+     - minor
+     - A store miss with no entry makes its requester the owner, so the late hint is dropped.
+     - bench ``hints``
+   * - R10
+     - With ``llc_res_ready`` low, lookups kept issuing and the result queue overflowed.
+     - minor
+     - Rule 6, room at issue, counting operations in flight and reserved completions.
+     - bench ``backpressure``
+   * - R11
+     - A hint to a line with no other sharer waited for an ack that never came.
+     - minor
+     - The grant goes out in the hint's own C4.
+     - bench ``hints``
+   * - R12
+     - Egress credit counts went out of step after ``rst_n`` alone.
+     - minor
+     - ``rst_n`` resets the whole slice, the stop's port and the LLC interface included.
+     - bench ``reset``
+   * - R13
+     - The issue-stage wire to the farthest macro was understated.
+     - minor
+     - Budgets use 240 um from issue and 430 um from the LLC skid buffer.
+     - placed timing at the slow corner
+   * - R14
+     - The outline arithmetic was off, and the macro rows set a minimum width.
+     - minor
+     - Corrected arithmetic; RTL freeze checks the row width against the 54% outline.
+     - the floorplan check in CI; the outline at freeze
+   * - R15
+     - Replacement macro 0 had no pin channel.
+     - minor
+     - A 6 um channel on its west side; every small macro's orientation is stated.
+     - the floorplan check; global route
+   * - S1
+     - A store miss to a line evicted one cycle earlier read the tracker before the victim's entry was written and acted on the stale state.
+     - serious
+     - Rule 1 also registers the victim's line of an entry allocated in C3, and the next operation in C3 replays on a match.
+     - pipeline model; bench ``tracker``
+   * - S2
+     - A store miss that started a round made its only result before the acks, so the new owner could use the line while old copies remained.
+     - serious
+     - The response of a store miss or snoop, and the LLC result of an eviction, are sent after the last ack, with room reserved when the round starts.
+     - protocol model; bench ``compete``
+   * - S3
+     - An invalidation of a later round overtook a claimed grant on the mesh, so two cores held ownership.
+     - serious
+     - Cores acknowledge grants on the ack class; the entry is held after a claim or release ack until the grant ack arrives.
+     - protocol model; bench ``backpressure``
+   * - S4
+     - A miss chose as victim the way of a line whose hint round was still counting, leaving two entries for one line.
+     - serious
+     - Each entry holds its way; the ways held in the set are excluded from the free way and victim choice; with all eight excluded the lookup parks.
+     - pipeline model; bench ``tracker``
+   * - S5
+     - A hint that missed in a full set needed one entry for its grant and one for its victim's round, and the pipeline allocated only one.
+     - serious
+     - C2 chooses two free entries; a hint that can't have both is dropped.
+     - bench ``tracker``
+   * - S6
+     - The 4N background element missed a coupling fault in which a falling bit forces another bit of the word low.
+     - serious
+     - Each background element writes and reads D, not D and D again (6N); both groups take 23,552 cycles.
+     - bench ``bist_faults``
