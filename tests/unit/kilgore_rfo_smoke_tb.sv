@@ -17,6 +17,11 @@ module kilgore_rfo_smoke_tb;
   logic llc_req_ready;
   logic llc_res_valid;
   logic [63:0] llc_res_data;
+  logic ahb_hsel = 1'b0;
+  logic [31:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [31:0] ahb_hwdata = '0;
   logic ahb_hreadyout;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
@@ -39,14 +44,14 @@ module kilgore_rfo_smoke_tb;
     .llc_res_valid(llc_res_valid),
     .llc_res_data(llc_res_data),
     .llc_res_ready(1'b1),
-    .ahb_hsel(1'b0),
-    .ahb_haddr('0),
-    .ahb_htrans('0),
-    .ahb_hwrite(1'b0),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
     .ahb_hsize(3'd2),
     .ahb_hburst('0),
     .ahb_hprot('0),
-    .ahb_hwdata('0),
+    .ahb_hwdata(ahb_hwdata),
     .ahb_hready(1'b1),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
@@ -120,6 +125,46 @@ module kilgore_rfo_smoke_tb;
     mesh_in_valid = 1'b0;
   endtask
 
+  task automatic ahb_write(input logic [7:0] offset, input logic [31:0] data);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'd2;
+    ahb_hwrite = 1'b1;
+    ahb_haddr = 32'(offset);
+    @(negedge clk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'd0;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = data;
+    @(negedge clk);
+  endtask
+
+  // Drive one LLC request until it is taken
+  task automatic llc_send(input logic [1:0] opcode, input logic [4:0] core, input logic [7:0] transaction,
+                          input logic [35:0] line);
+    llc_req_valid = 1'b1;
+    llc_req_data = '0;
+    llc_req_data[1:0] = opcode;
+    llc_req_data[6:2] = core;
+    llc_req_data[14:7] = transaction;
+    llc_req_data[50:15] = line;
+    do begin
+      @(negedge clk);
+    end while (!llc_req_ready);
+    llc_req_valid = 1'b0;
+  endtask
+
+  task automatic expect_none(input int cycles);
+    repeat (cycles) @(negedge clk);
+    if (flits.size() != 0 || results.size() != 0) begin
+      fail($sformatf("unexpected: %0d flits, %0d results (first flit %h)", flits.size(), results.size(),
+                     flits.size() != 0 ? flits[0] : '0));
+      flits.delete();
+      flit_cycles.delete();
+      results.delete();
+      result_cycles.delete();
+    end
+  endtask
+
   task automatic wait_result(output logic [63:0] result, output int seen);
     int guard;
     guard = 0;
@@ -171,11 +216,18 @@ module kilgore_rfo_smoke_tb;
     logic [7:0] entry;
     int sent;
     int seen;
+    int first;
     logic [35:0] line_a;
     logic [35:0] line_b;
+    logic [35:0] line_c;
+    logic [35:0] line_e;
+    logic [35:0] line_f;
 
     line_a = 36'h0_1234_5010;
     line_b = 36'h0_0AB0_0123;
+    line_c = 36'h0_0CC0_0042;
+    line_e = 36'h0_0EE0_0077;
+    line_f = 36'h0_0FF0_0111;
 
     // Reset, then wait for the initialisation sweep
     repeat (4) @(negedge clk);
@@ -253,6 +305,136 @@ module kilgore_rfo_smoke_tb;
       fail($sformatf("read of owned line: result %h", result));
     end
 
+    // Back-to-back clean reads, one result per cycle
+    for (int i = 0; i < 4; i++) begin
+      send(2'd0, 4'd0, 5'd9, 8'(8'h30 + i), 36'h0_5000_0000 + 36'(i * 3), sent);
+    end
+    for (int i = 0; i < 4; i++) begin
+      wait_result(result, seen);
+    end
+    expect_none(10);
+    fork
+      begin
+        int burst_sent;
+        for (int i = 0; i < 8; i++) begin
+          send(2'd0, 4'd0, 5'd9, 8'(8'h40 + i), 36'h0_5000_0000 + 36'((i % 4) * 3), burst_sent);
+        end
+      end
+    join_none
+    wait_result(result, seen);
+    first = seen;
+    for (int i = 1; i < 8; i++) begin
+      wait_result(result, seen);
+      if (seen != first + i) begin
+        fail($sformatf("clean read %0d left in cycle %0d, first in %0d", i, seen, first));
+      end
+    end
+    $display("clean reads: eight results in eight cycles");
+    expect_none(10);
+
+    // Hint to a shared line: invalidation, ack, then the grant
+    send(2'd0, 4'd0, 5'd13, 8'h50, line_e, sent);
+    wait_result(result, seen);
+    send(2'd2, 4'd0, 5'd14, 8'h51, line_e, sent);
+    wait_flit(2'd0, flit);
+    if (flit[10:6] != 5'd13) begin
+      fail($sformatf("hint invalidation %h", flit));
+    end
+    send(2'd3, 4'd0, 5'd13, flit[18:11], '0, sent);
+    wait_flit(2'd1, flit);
+    if (flit[10:6] != 5'd14 || flit[62:55] != 8'h51) begin
+      fail($sformatf("grant after the last ack %h", flit));
+    end
+    entry = flit[18:11];
+    send(2'd3, 4'd2, 5'd14, entry, '0, sent);
+    $display("hint to a shared line: granted after the ack");
+
+    // A competing read releases the grant and waits for the release ack
+    send(2'd0, 4'd0, 5'd12, 8'h52, line_e, sent);
+    wait_flit(2'd2, flit);
+    if (flit[10:6] != 5'd14 || flit[18:11] != entry) begin
+      fail($sformatf("release %h", flit));
+    end
+    expect_none(10);
+    send(2'd3, 4'd1, 5'd14, entry, '0, sent);
+    wait_result(result, seen);
+    check_result(result, 3'd0, line_e, 1'b1, 1'b0, 1'b0);
+    if (result[53] != 1'b0) begin
+      fail("read after the release saw the line owned");
+    end
+    $display("competing read: release, release ack, then the result");
+
+    // Grant timeout: release without a claim, then an ordinary store miss
+    ahb_write(8'h08, 32'd40);
+    send(2'd2, 4'd0, 5'd10, 8'h60, line_c, sent);
+    wait_flit(2'd1, flit);
+    entry = flit[18:11];
+    send(2'd3, 4'd2, 5'd10, entry, '0, sent);
+    wait_flit(2'd2, flit);
+    if (flit[10:6] != 5'd10 || flit[18:11] != entry) begin
+      fail($sformatf("expiry release %h", flit));
+    end
+    send(2'd3, 4'd1, 5'd10, entry, '0, sent);
+    repeat (4) @(negedge clk);
+    send(2'd0, 4'd1, 5'd10, 8'h61, line_c, sent);
+    wait_result(result, seen);
+    check_result(result, 3'd1, line_c, 1'b0, 1'b0, 1'b0);
+    wait_flit(2'd3, flit);
+    $display("timeout: release, then an ordinary store miss");
+
+    // Snoop of an owned line
+    send(2'd1, 4'd0, 5'd20, 8'h70, line_a, sent);
+    wait_result(result, seen);
+    check_result(result, 3'd2, line_a, 1'b1, 1'b1, 1'b0);
+    wait_flit(2'd0, flit);
+    if (flit[10:6] != 5'd6) begin
+      fail($sformatf("snoop invalidation %h", flit));
+    end
+    send(2'd3, 4'd0, 5'd6, flit[18:11], '0, sent);
+    wait_flit(2'd3, flit);
+    if (flit[10:6] != 5'd20 || flit[18:11] != 8'h70) begin
+      fail($sformatf("snoop response %h", flit));
+    end
+    $display("snoop: invalidation, ack, response");
+
+    // LLC query, drop and eviction
+    send(2'd0, 4'd0, 5'd15, 8'h80, line_f, sent);
+    wait_result(result, seen);
+    send(2'd0, 4'd0, 5'd16, 8'h81, line_f, sent);
+    wait_result(result, seen);
+    llc_send(2'd0, 5'd0, 8'h82, line_f);
+    wait_result(result, seen);
+    check_result(result, 3'd3, line_f, 1'b1, 1'b0, 1'b0);
+    llc_send(2'd2, 5'd16, 8'h83, line_f);
+    wait_result(result, seen);
+    check_result(result, 3'd5, line_f, 1'b1, 1'b0, 1'b0);
+    llc_send(2'd1, 5'd0, 8'h84, line_f);
+    wait_flit(2'd0, flit);
+    if (flit[10:6] != 5'd15) begin
+      fail($sformatf("eviction invalidation %h", flit));
+    end
+    expect_none(10);
+    send(2'd3, 4'd0, 5'd15, flit[18:11], '0, sent);
+    wait_result(result, seen);
+    check_result(result, 3'd4, line_f, 1'b1, 1'b1, 1'b0);
+    if (result[15:8] != 8'h84) begin
+      fail($sformatf("eviction result transaction %h", result[15:8]));
+    end
+    $display("LLC: query, drop, and an eviction whose result follows the ack");
+
+    // Nine lines of one set: the ninth takes a victim
+    for (int i = 0; i < 9; i++) begin
+      send(2'd0, 4'd0, 5'(i), 8'(8'h90 + i), {27'(100 + i), 9'h1A5}, sent);
+      wait_result(result, seen);
+    end
+    wait_flit(2'd0, flit);
+    if (flit[10:6] != 5'd0 || flit[54:19] != {27'd100, 9'h1A5}) begin
+      fail($sformatf("victim invalidation %h", flit));
+    end
+    send(2'd3, 4'd0, 5'd0, flit[18:11], '0, sent);
+    expect_none(10);
+    $display("victim: the oldest line of a full set is invalidated");
+
     repeat (20) @(negedge clk);
     if (flits.size() != 0 || results.size() != 0) begin
       fail($sformatf("%0d flits and %0d results left over", flits.size(), results.size()));
@@ -266,7 +448,7 @@ module kilgore_rfo_smoke_tb;
   end
 
   initial begin
-    #20000;
+    #100000;
     $display("BENCH FAIL (watchdog)");
     $finish;
   end
