@@ -1,0 +1,89 @@
+// Memory BIST
+
+  // Run the march once; report the bench's count and the registers
+  task automatic run_bist(output longint cycles, output bit [31:0] result, output bit [31:0] counted);
+    bit [31:0] status;
+    longint start;
+    bist_mode = 1'b1;
+    apply_reset(4);
+    wait_cycles(SWEEP_CYCLES + 50);
+    @(negedge clk);
+    bist_start <= 1'b1;
+    start = tick;
+    @(negedge clk);
+    bist_start <= 1'b0;
+    $display("cycle %0d: BIST started", start);
+    while (bist_done !== 1'b1) begin
+      @(negedge clk);
+      if (tick - start > 40000) begin
+        fail("bist_done never rose");
+        finish_test();
+      end
+      if ((tick - start) % 5000 == 0)
+        $display("cycle %0d: BIST running", tick);
+    end
+    cycles = tick - start;
+    $display("cycle %0d: bist_done after %0d cycles, bist_fail %0d", tick, cycles, bist_fail);
+    ahb_read(REG_BIST_RESULT, result);
+    ahb_read(REG_BIST_CYCLES, counted);
+    ahb_read(REG_STATUS, status);
+    $display("cycle %0d: BIST_RESULT 0x%05h, BIST_CYCLES %0d, STATUS 0x%01h", tick, result[19:0], counted[15:0],
+             status[3:0]);
+    if (!status[1])
+      fail("STATUS.BIST_DONE is clear after bist_done");
+    if (status[2] != bist_fail)
+      fail("STATUS.BIST_FAIL differs from bist_fail");
+    if (bist_fail != (result[19:0] != 0))
+      fail("bist_fail does not match BIST_RESULT");
+    if (longint'(counted[15:0]) < cycles - 3 || longint'(counted[15:0]) > cycles + 3)
+      fail($sformatf("BIST_CYCLES reads %0d, the bench counted %0d", counted[15:0], cycles));
+    if (cycles < 23552)
+      fail($sformatf("BIST took %0d cycles, shorter than the 23,552 of the march on two groups", cycles));
+    if (cycles > 29999)
+      fail($sformatf("BIST took %0d cycles, over the limit of 29,999", cycles));
+  endtask
+
+  // After BIST, rst_n and the sweep leave every filter entry invalid
+  task automatic check_filter_clear();
+    rfo_op op;
+    bist_mode = 1'b0;
+    start_block();
+    $display("cycle %0d: lookups after BIST", tick);
+    for (int i = 0; i < 64; i++) begin
+      op = issue(i % 2 ? K_QUERY : K_READ, i % 24, line_of(i * 8 + i / 8, 'h5000 + i));
+    end
+    settle();
+    foreach (outstanding[i])
+      expect_bits(outstanding[i], 0, 0, 0, 0, 0);
+    for (int i = 0; i < 16; i++)
+      void'(issue(K_SNOOP, 24 + i % 8, line_of(i * 32 + 1, 'h6000 + i)));
+    settle();
+  endtask
+
+  task automatic test_bist();
+    longint cycles;
+    bit [31:0] result;
+    bit [31:0] counted;
+    run_bist(cycles, result, counted);
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (result[19:0] != 0 || bist_fail)
+      fail($sformatf("BIST failed on fault-free memories: 0x%05h", result[19:0]));
+    check_filter_clear();
+  endtask
+
+  // Faults planted in the memory models by plusargs; +bist_expect gives the macros that must fail
+  task automatic test_bist_faults();
+    longint cycles;
+    bit [31:0] result;
+    bit [31:0] counted;
+    bit [31:0] expected;
+    if (!$value$plusargs("bist_expect=%h", expected)) begin
+      fail("no +bist_expect mask of planted faults");
+      return;
+    end
+    run_bist(cycles, result, counted);
+    if (result[19:0] != expected[19:0])
+      fail($sformatf("BIST_RESULT 0x%05h, the planted faults are in 0x%05h", result[19:0], expected[19:0]));
+    if (!bist_fail)
+      fail("bist_fail low with planted faults");
+  endtask

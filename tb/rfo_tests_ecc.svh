@@ -1,0 +1,149 @@
+// ECC errors planted through the diagnostic access
+
+  task automatic diag_wait();
+    bit [31:0] value;
+    for (int i = 0; i < 100; i++) begin
+      ahb_read(REG_DIAG_CTRL, value);
+      if (!value[31])
+        return;
+    end
+    fail("DIAG_CTRL stays busy");
+  endtask
+
+  task automatic diag_read(int set_index, int way, output bit [63:0] raw);
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [31:0] status;
+    ahb_write(REG_DIAG_CTRL, 32'h8000_0000 | (32'(way) << 9) | 32'(set_index));
+    ahb_read(REG_STATUS, status);
+    diag_wait();
+    ahb_read(REG_DIAG_DATA_LO, low);
+    ahb_read(REG_DIAG_DATA_HI, high);
+    raw = {high, low};
+  endtask
+
+  task automatic diag_write(int set_index, int way, bit [63:0] raw);
+    ahb_write(REG_DIAG_DATA_LO, raw[31:0]);
+    ahb_write(REG_DIAG_DATA_HI, raw[63:32]);
+    ahb_write(REG_DIAG_CTRL, 32'h8001_0000 | (32'(way) << 9) | 32'(set_index));
+    diag_wait();
+    model.diag_write(set_index, way, raw);
+  endtask
+
+  // Raw word against the model
+  task automatic diag_check(int set_index, int way, output bit [63:0] raw);
+    diag_read(set_index, way, raw);
+    if (raw != model.diag_word(set_index, way))
+      fail($sformatf("set %0d way %0d holds 0x%016h, model 0x%016h", set_index, way, raw,
+                     model.diag_word(set_index, way)));
+  endtask
+
+  task automatic check_ecc_registers(string when);
+    bit [31:0] value;
+    int expected;
+    ahb_read(REG_ECC_CORRECTED, value);
+    expected = model.total(3);
+    if (value[15:0] != 16'(expected))
+      fail($sformatf("ECC_CORRECTED %s reads %0d, model %0d", when, value[15:0], expected));
+    ahb_read(REG_ECC_UNCORRECTED, value);
+    expected = model.total(4);
+    if (value[15:0] != 16'(expected))
+      fail($sformatf("ECC_UNCORRECTED %s reads %0d, model %0d", when, value[15:0], expected));
+    ahb_read(REG_ECC_LOG, value);
+    if (model.ecc_log() == 0 ? value[31] : (value & 32'h8001_0FFF) != model.ecc_log())
+      fail($sformatf("ECC_LOG %s reads 0x%08h, model 0x%08h", when, value, model.ecc_log()));
+  endtask
+
+  task automatic clear_ecc();
+    ahb_write(REG_ECC_CORRECTED, 0);
+    ahb_write(REG_ECC_UNCORRECTED, 0);
+    model.clear_counters(3);
+    model.clear_counters(4);
+    model.clear_ecc_log();
+    expect_register(REG_ECC_LOG, 0, 32'h8000_0000, " (valid after the counters were cleared)");
+  endtask
+
+  task automatic test_ecc();
+    bit [63:0] raw;
+    rfo_op op;
+    bit [35:0] a;
+    bit [35:0] b;
+    int flips[4];
+    start_block();
+
+    // Single errors in a data bit, a check bit and the parity bit
+    a = line_of(33, 'h111);
+    op = issue(K_READ, 3, a);
+    single(op);
+    diag_check(33, 0, raw);
+    flips = '{40, 2, 60, 63};
+    foreach (flips[i]) begin
+      $display("cycle %0d: single error in bit %0d", tick, flips[i]);
+      diag_check(33, 0, raw);
+      diag_write(33, 0, raw ^ (64'd1 << flips[i]));
+      op = issue(K_QUERY, 0, a);
+      single(op);
+      expect_bits(op, 1, 0, 0, 0, 0);
+      op = issue(K_READ, 3, a);
+      single(op);
+      check_ecc_registers($sformatf("after a single error in bit %0d", flips[i]));
+
+      // A write of the way stores the corrected word
+      op = issue(K_READ, 5 + i, a);
+      single(op);
+      op = issue(K_QUERY, 0, a);
+      single(op);
+      check_ecc_registers("after the corrected word was written back");
+      diag_check(33, 0, raw);
+      clear_ecc();
+    end
+
+    // Double error: the way reads as invalid and is taken as the free way
+    $display("cycle %0d: double error", tick);
+    b = line_of(34, 'h222);
+    op = issue(K_READ, 7, b);
+    single(op);
+    diag_check(34, 0, raw);
+    diag_write(34, 0, raw ^ (64'd1 << 5) ^ (64'd1 << 50));
+    op = issue(K_QUERY, 0, b);
+    single(op);
+    expect_bits(op, 0, 0, 0, 0, 0);
+    if (!op.result[61])
+      fail("uncorrectable bit clear in the result of a set with a double error");
+    check_ecc_registers("after a double error");
+    op = issue(K_READ, 9, b);
+    single(op);
+    if (!op.result[61])
+      fail("uncorrectable bit clear in the result of a set with a double error");
+    op = issue(K_QUERY, 0, b);
+    single(op);
+    expect_bits(op, 1, 0, 0, 0, 0);
+    if (op.result[61])
+      fail("uncorrectable bit set after the way was overwritten");
+    diag_check(34, 0, raw);
+    check_ecc_registers("after the way was overwritten");
+    clear_ecc();
+
+    // Both kinds in one set: the uncorrectable one is logged
+    $display("cycle %0d: single and double errors in one set", tick);
+    for (int w = 0; w < 3; w++) begin
+      op = issue(K_READ, 10 + w, line_of(35, 'h330 + w));
+      single(op);
+    end
+    diag_check(35, 0, raw);
+    diag_write(35, 0, raw ^ (64'd1 << 12));
+    diag_check(35, 2, raw);
+    diag_write(35, 2, raw ^ (64'd1 << 20) ^ (64'd1 << 61));
+    op = issue(K_QUERY, 0, line_of(35, 'h331));
+    single(op);
+    expect_bits(op, 1, 0, 0, 0, 0);
+    check_ecc_registers("after errors in two ways");
+    op = issue(K_QUERY, 0, line_of(35, 'h330));
+    single(op);
+    op = issue(K_QUERY, 0, line_of(35, 'h332));
+    single(op);
+    expect_bits(op, 0, 0, 0, 0, 0);
+    check_ecc_registers("after lookups of both damaged lines");
+    clear_ecc();
+    check_ecc_registers("after clearing");
+  endtask

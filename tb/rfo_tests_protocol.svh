@@ -1,0 +1,460 @@
+// Hints, races on one line, and tracker capacity
+
+  task automatic wait_granted(rfo_op hint, int limit = 400);
+    longint start;
+    start = tick;
+    while (!hint.granted) begin
+      @(posedge clk);
+      if (tick - start > limit) begin
+        fail($sformatf("%s was never granted", hint.text()));
+        report_outstanding();
+        finish_test();
+      end
+    end
+  endtask
+
+  task automatic wait_release(bit [35:0] line, int limit = 400);
+    longint start;
+    start = tick;
+    while (!(release_open.exists(line) && release_open[line])) begin
+      @(posedge clk);
+      if (tick - start > limit) begin
+        fail($sformatf("no release for line 0x%09h", line));
+        report_outstanding();
+        finish_test();
+      end
+    end
+  endtask
+
+  // Make a line shared by the given cores
+  task automatic share(bit [35:0] line, int cores[$]);
+    rfo_op op;
+    foreach (cores[i]) begin
+      op = issue(K_READ, cores[i], line);
+      wait_op(op);
+    end
+  endtask
+
+  task automatic test_hints();
+    rfo_op hint;
+    rfo_op store;
+    rfo_op other;
+    rfo_op op;
+    bit [35:0] line;
+    longint granted;
+    int claims;
+    start_block();
+    write_timeout(3000);
+
+    // Hint to an unshared line, granted in its own pass, then claimed
+    $display("cycle %0d: hint to an unshared line, claimed", tick);
+    line = line_of(3, 'h10);
+    hint = issue(K_HINT, 1, line);
+    wait_granted(hint);
+    store = issue(K_STORE, 1, line);
+    single(store);
+    expect_bits(store, 0, 0, 0, 0, 1);
+    op = issue(K_QUERY, 0, line);
+    single(op);
+    expect_bits(op, 1, 1, 1, 0, 0);
+
+    // Hint from the only sharer
+    line = line_of(4, 'h11);
+    share(line, '{2});
+    hint = issue(K_HINT, 2, line);
+    wait_granted(hint);
+    store = issue(K_STORE, 2, line);
+    single(store);
+    expect_bits(store, 0, 0, 0, 0, 1);
+
+    // Hint that invalidates two other sharers first
+    $display("cycle %0d: hint with other sharers", tick);
+    line = line_of(260, 'h12);
+    share(line, '{4, 3, 5});
+    hint = issue(K_HINT, 3, line);
+    wait_granted(hint);
+    expect_after_last_ack(hint, grant_tick[line], "grant");
+    store = issue(K_STORE, 3, line);
+    single(store);
+    expect_bits(store, 0, 0, 0, 0, 1);
+
+    // Dropped hints: owner, line with an entry, HINT_EN clear
+    $display("cycle %0d: dropped hints", tick);
+    hint = issue(K_HINT, 3, line);
+    wait_op(hint);
+    line = line_of(261, 'h13);
+    share(line, '{7});
+    hold_inval[7] = 1;
+    hint = issue(K_HINT, 6, line);
+    wait_cycles(30);
+    other = issue(K_HINT, 8, line);
+    wait_cycles(30);
+    hold_inval[7] = 0;
+    wait_granted(hint);
+    wait_cycles(20);
+    if (other.granted)
+      fail("a hint for a line with an entry was granted");
+    store = issue(K_STORE, 6, line);
+    single(store);
+    ahb_write(REG_CTRL, 0);
+    model.ctx.hint_en = 0;
+    hint = issue(K_HINT, 9, line_of(5, 'h14));
+    wait_op(hint);
+    settle();
+    if (hint.granted)
+      fail("a hint was granted with HINT_EN clear");
+    ahb_write(REG_CTRL, 1);
+    model.ctx.hint_en = 1;
+    check_counters("after dropped hints");
+
+    // Grant that times out: released, then the core is an ordinary sharer
+    $display("cycle %0d: grant timeout", tick);
+    write_timeout(40);
+    line = line_of(6, 'h15);
+    hint = issue(K_HINT, 9, line);
+    wait_granted(hint);
+    wait_release(line, 200);
+    if (release_tick[line] - grant_tick[line] < 40 || release_tick[line] - grant_tick[line] > 40 + 12)
+      fail($sformatf("release %0d cycles after the grant, TIMEOUT is 40", release_tick[line] - grant_tick[line]));
+    settle();
+    op = issue(K_QUERY, 0, line);
+    single(op);
+    expect_bits(op, 1, 0, 0, 0, 0);
+    write_timeout(0);
+    line = line_of(7, 'h16);
+    hint = issue(K_HINT, 10, line);
+    wait_granted(hint);
+    wait_release(line, 100);
+    settle();
+
+    // A hint followed in the next cycle by its own store miss: either order
+    $display("cycle %0d: hint then its own store miss", tick);
+    write_timeout(3000);
+    for (int i = 0; i < 6; i++) begin
+      line = line_of(8 + i * 50, 'h17 + i);
+      if (i >= 3)
+        share(line, '{11, 12});
+      hint = issue(K_HINT, 11, line);
+      store = issue(K_STORE, 11, line);
+      wait_op(store);
+      settle();
+      $display("cycle %0d: hint and store %0d cycle apart: store claimed %0d, hint granted %0d", tick,
+               store.arrival - hint.arrival, store.result[60], hint.granted);
+      if (store.arrival - hint.arrival != 1)
+        fail("the store miss did not follow its hint in the next cycle");
+    end
+
+    // Hints interleaved with claims, one flit per cycle
+    $display("cycle %0d: hints interleaved with claims", tick);
+    for (int round = 0; round < 2; round++) begin
+      rfo_op hints[$];
+      for (int i = 0; i < 12; i++) begin
+        line = line_of(round * 128 + i * 9 + 1, 'h300 + i);
+        if (round == 1 && i % 2 == 1)
+          share(line, '{(i + 5) % 24});
+      end
+      settle();
+      for (int i = 0; i < 12; i++) begin
+        line = line_of(round * 128 + i * 9 + 1, 'h300 + i);
+        hints.push_back(issue(K_HINT, i, line));
+        if (i >= 1)
+          void'(issue(K_STORE, i - 1, hints[i - 1].line));
+      end
+      void'(issue(K_STORE, 11, hints[11].line));
+      settle();
+      claims = 0;
+      foreach (outstanding[i])
+        if (outstanding[i].kind == K_STORE && outstanding[i].result[60])
+          claims++;
+      $display("cycle %0d: round %0d of interleaved hints: %0d claims", tick, round, claims);
+    end
+    check_counters("after the hint stream");
+  endtask
+
+  task automatic test_races();
+    rfo_op hint;
+    rfo_op op;
+    rfo_op ops[$];
+    bit [35:0] line;
+    longint credits_before;
+    longint last_ack;
+    int kinds[6];
+    int cores[6];
+    int outcomes[2];
+    start_block();
+    write_timeout(3000);
+
+    // A competing lookup to a granted line waits for the release ack
+    kinds = '{K_READ, K_SNOOP, K_STORE, K_EVICT, K_QUERY, K_DROP};
+    cores = '{2, 28, 3, 0, 0, 1};
+    foreach (kinds[k]) begin
+      $display("cycle %0d: %s to a granted line", tick, kind_name(kinds[k]));
+      line = line_of(20 + k, 'h40 + k);
+      hint = issue(K_HINT, 1, line);
+      wait_granted(hint);
+      hold_release[1] = 1;
+      credits_before = request_credits_returned;
+      op = issue(kinds[k], cores[k], line);
+      wait_release(line);
+      wait_cycles(40);
+      if (op.result_seen || op.response_seen)
+        fail($sformatf("%s completed before the release ack", op.text()));
+      if ((kinds[k] == K_READ || kinds[k] == K_STORE) && request_credits_returned != credits_before)
+        fail($sformatf("request credit returned while %s was parked", op.text()));
+      hold_release[1] = 0;
+      single(op);
+      if (op.result_tick <= release_ack_tick[line])
+        fail($sformatf("%s completed before the release ack", op.text()));
+    end
+
+    // Several competitors at once
+    $display("cycle %0d: four competitors to one granted line", tick);
+    line = line_of(30, 'h50);
+    share(line, '{5});
+    hint = issue(K_HINT, 5, line);
+    wait_granted(hint);
+    hold_release[5] = 1;
+    ops.delete();
+    ops.push_back(issue(K_READ, 6, line));
+    ops.push_back(issue(K_SNOOP, 29, line));
+    ops.push_back(issue(K_STORE, 7, line));
+    ops.push_back(issue(K_EVICT, 0, line));
+    wait_release(line);
+    wait_cycles(40);
+    foreach (ops[i])
+      if (ops[i].result_seen)
+        fail($sformatf("%s completed before the release ack", ops[i].text()));
+    hold_release[5] = 0;
+    settle();
+
+    // A re-read between the first and the last ack cancels the pre-grant
+    $display("cycle %0d: re-read while a hint counts acks", tick);
+    for (int variant = 0; variant < 2; variant++) begin
+      line = line_of(31 + variant, 'h51);
+      share(line, '{4, 5, 6});
+      settle();
+      hold_inval[6] = 1;
+      hint = issue(K_HINT, 4, line);
+      wait_cycles(40);
+      op = issue(variant == 0 ? K_READ : K_STORE, 5, line);
+      wait_cycles(40);
+      if (op.result_seen)
+        fail($sformatf("%s completed while the hint round still counted acks", op.text()));
+      hold_inval[6] = 0;
+      wait_acks_sent(6, last_ack);
+      single(op);
+      if (hint.granted)
+        fail("a cancelled pre-grant was granted");
+      if (op.result_tick <= last_ack)
+        fail($sformatf("%s completed at cycle %0d, before the last ack of the hint round at %0d", op.text(),
+                       op.result_tick, last_ack));
+    end
+
+    // Timer expiry aimed at the cycle of the claim
+    $display("cycle %0d: expiry against claim", tick);
+    write_timeout(60);
+    outcomes = '{0, 0};
+    for (int offset = -5; offset <= 5; offset++) begin
+      line = line_of(40 + offset + 5, 'h60);
+      hint = issue(K_HINT, 8, line);
+      wait_granted(hint);
+      op = issue(K_STORE, 8, line, grant_tick[line] + 60 - 2 + offset);
+      wait_op(op);
+      settle();
+      outcomes[op.result[60]]++;
+      $display("cycle %0d: store %0d cycles after the grant: %s", tick, op.arrival - grant_tick[line],
+               op.result[60] ? "claimed" : "released first");
+    end
+    $display("cycle %0d: expiry against claim: %0d claimed, %0d released first", tick, outcomes[1], outcomes[0]);
+
+    // Store miss crossing a release on the mesh
+    $display("cycle %0d: store miss crossing its release", tick);
+    write_timeout(50);
+    for (int variant = 0; variant < 2; variant++) begin
+      line = line_of(60 + variant, 'h70);
+      hint = issue(K_HINT, 9, line);
+      wait_granted(hint);
+      hold_release[9] = 1;
+      if (variant == 1)
+        void'(issue(K_READ, 10, line));
+      wait_release(line);
+      op = issue(K_STORE, 9, line);
+      wait_cycles(20);
+      hold_release[9] = 0;
+      wait_op(op);
+      settle();
+      expect_bits(op, variant == 1, 0, 0, variant == 1, 0);
+      if (op.result_tick <= release_ack_tick[line])
+        fail($sformatf("%s completed before the release ack", op.text()));
+    end
+
+    // A grant held back by egress credit keeps its entry until the grant ack
+    $display("cycle %0d: grant without egress credit", tick);
+    write_timeout(3000);
+    hold_egress[1] = 1;
+    ops.delete();
+    for (int i = 0; i < 4; i++) begin
+      hint = issue(K_HINT, 12 + i, line_of(70 + i, 'h80));
+      wait_granted(hint);
+      ops.push_back(hint);
+    end
+    line = line_of(80, 'h81);
+    hint = issue(K_HINT, 16, line);
+    wait_cycles(30);
+    if (hint.granted)
+      fail("a grant left without egress credit");
+    op = issue(K_STORE, 16, line);
+    wait_op(op);
+    expect_bits(op, 0, 0, 0, 0, 1);
+    ops.push_back(issue(K_STORE, 17, line));
+    wait_cycles(40);
+    if (inval_tick.exists(line))
+      fail("an invalidation for the claimed line left before its grant");
+    if (ops[4].result_seen)
+      fail($sformatf("%s completed while the grant was still on its way", ops[4].text()));
+    hold_egress[1] = 0;
+    wait_op(ops[4]);
+    if (!inval_tick.exists(line) || inval_tick[line] <= grant_tick[line])
+      fail("the invalidation of the claimed line did not follow its grant");
+    for (int i = 0; i < 4; i++)
+      void'(issue(K_STORE, 12 + i, ops[i].line));
+    settle();
+    check_counters("after the races");
+  endtask
+
+  task automatic test_capacity();
+    rfo_op hint;
+    rfo_op op;
+    rfo_op stores[$];
+    rfo_op hints[$];
+    bit [35:0] lines[$];
+    bit [35:0] line;
+    int allocated;
+    int entries;
+    bit [31:0] value;
+    start_block();
+    write_timeout(16'hFFFF);
+
+    // Learn how many entries hints may hold: each hint waits on an ack from core 20
+    $display("cycle %0d: filling the tracker with hints", tick);
+    for (int i = 0; i < 50; i++) begin
+      lines.push_back(line_of(100 + i, 'h900 + i));
+      void'(issue(K_READ, 20, lines[i]));
+    end
+    settle();
+    hold_inval[20] = 1;
+    allocated = 0;
+    for (int i = 0; i < 50; i++) begin
+      hint = issue(K_HINT, i % 20, lines[i]);
+      hints.push_back(hint);
+      wait_cycles(30);
+      if (!inval_tick.exists(lines[i]))
+        break;
+      allocated++;
+    end
+    entries = allocated + 4;
+    $display("cycle %0d: hints hold %0d entries, so TRACKER_ENTRIES is %0d", tick, allocated, entries);
+    if (entries < 24 || entries > 48)
+      fail($sformatf("hints took %0d entries, outside 20 to 44", allocated));
+    model.ctx.tracker_entries = entries;
+    settle();
+    ahb_read(REG_HINT_DROPS, value);
+    if (value[15:0] != 1)
+      fail($sformatf("HINT_DROPS reads %0d after the first dropped hint", value[15:0]));
+    check_counters("with hints holding their entries");
+
+    // A miss in a full set whose victim has sharers takes a reserved entry
+    $display("cycle %0d: victim with sharers while hints hold their entries", tick);
+    for (int i = 0; i < 8; i++) begin
+      share(line_of(400, 'hA00 + i), '{21});
+      share(line_of(401, 'hB00 + i), '{21});
+    end
+    settle();
+    hold_inval[21] = 1;
+    op = issue(K_READ, 22, line_of(400, 'hA08));
+    wait_op(op);
+    wait_cycles(20);
+    if (!inval_tick.exists(line_of(400, 'hA00)))
+      fail("the victim of a full set was not invalidated");
+
+    // A hint that misses in a full set is dropped when hints hold their entries
+    hint = issue(K_HINT, 23, line_of(401, 'hB08));
+    wait_cycles(30);
+    settle();
+    if (hint.granted)
+      fail("a hint beyond the hint entries was granted");
+
+    // Demand rounds take the remaining entries, then park
+    $display("cycle %0d: demand rounds on the last entries", tick);
+    stores.delete();
+    for (int i = 0; i < 4; i++) begin
+      line = line_of(300 + i, 'hC00);
+      share(line, '{20});
+    end
+    for (int i = 0; i < 4; i++) begin
+      stores.push_back(issue(K_STORE, 19, line_of(300 + i, 'hC00)));
+      wait_cycles(30);
+    end
+    if (!inval_tick.exists(line_of(302, 'hC00)))
+      fail("a demand round could not use a reserved entry");
+    if (inval_tick.exists(line_of(303, 'hC00)))
+      fail("a demand round took an entry beyond the tracker");
+    wait_cycles(30);
+    if (stores[3].result_seen)
+      fail("a store miss needing a round completed with the tracker full");
+
+    // Free the victim round: the parked store miss takes its entry
+    hold_inval[21] = 0;
+    wait_cycles(60);
+    if (!inval_tick.exists(line_of(303, 'hC00)))
+      fail("a parked round did not start when an entry was freed");
+    hold_inval[20] = 0;
+    foreach (stores[i])
+      wait_op(stores[i]);
+    settle();
+
+    // Claim every grant to free the tracker
+    foreach (hints[i])
+      if (hints[i].granted)
+        void'(issue(K_STORE, hints[i].core, hints[i].line));
+    settle();
+
+    // With room, a hint missing in a full set gets its grant and a victim round
+    $display("cycle %0d: hint that misses in a full set", tick);
+    hint = issue(K_HINT, 23, line_of(401, 'hB09));
+    wait_granted(hint);
+    settle();
+    if (!inval_tick.exists(line_of(401, 'hB00)))
+      fail("the victim of the hint's set was not invalidated");
+
+    // A store miss to the line evicted one cycle earlier waits for the victim round
+    $display("cycle %0d: store miss to a line just evicted", tick);
+    for (int i = 0; i < 8; i++)
+      share(line_of(402, 'hD00 + i), '{21});
+    settle();
+    hold_inval[21] = 1;
+    op = issue(K_STORE, 22, line_of(402, 'hD08));
+    stores.delete();
+    stores.push_back(issue(K_STORE, 18, line_of(402, 'hD00)));
+    wait_cycles(50);
+    if (stores[0].result_seen)
+      fail("a store miss to a line in its victim round completed early");
+    hold_inval[21] = 0;
+    wait_op(stores[0]);
+    if (stores[0].arrival != op.arrival + 1)
+      fail("the second store miss did not follow the first in the next cycle");
+    if (stores[0].result_tick <= last_ack_tick[int'(entry_of_line(line_of(402, 'hD00)))])
+      fail("the store miss to the victim line completed before the victim round");
+    settle();
+    check_counters("after the capacity runs");
+  endtask
+
+  // Entry index of the last invalidation seen for a line
+  function automatic int entry_of_line(bit [35:0] line);
+    int found;
+    found = 0;
+    foreach (entry_line[index])
+      if (entry_line[index] == line)
+        found = index;
+    return found;
+  endfunction

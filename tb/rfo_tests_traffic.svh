@@ -1,0 +1,309 @@
+// Random traffic, flow control, reset and the sustained workload
+
+  bit [35:0] pool[$];
+
+  // Lines for random traffic, a few to a set, in both set halves
+  function automatic void make_pool(int lines, int per_set);
+    pool.delete();
+    for (int i = 0; i < lines; i++)
+      pool.push_back(line_of((i / per_set) * 61 % 512, 'h100 + i * 13));
+  endfunction
+
+  function automatic void set_timeout(int value);
+    model.ctx.timeout = value;
+  endfunction
+
+  task automatic write_timeout(int value);
+    ahb_write(REG_TIMEOUT, 32'(value));
+    set_timeout(value);
+  endtask
+
+  function automatic int pick_kind();
+    int roll;
+    roll = $urandom_range(99);
+    if (roll < 28) return K_READ;
+    if (roll < 46) return K_STORE;
+    if (roll < 66) return K_HINT;
+    if (roll < 71) return K_SNOOP;
+    if (roll < 81) return K_QUERY;
+    if (roll < 86) return K_EVICT;
+    return K_DROP;
+  endfunction
+
+  // Lookups on one line that have not finished; the model's search grows with them
+  int per_line = 3;
+
+  function automatic int in_flight(bit [35:0] line);
+    int count;
+    count = 0;
+    foreach (outstanding[i])
+      if (outstanding[i].line == line && !outstanding[i].done())
+        count++;
+    return count;
+  endfunction
+
+  // Random lookups for a number of cycles; granted cores often claim
+  task automatic random_traffic(int cycles, int busy_percent, int cores = 8);
+    rfo_op claims[$];
+    longint claim_due[$];
+    for (int c = 0; c < cycles; c++) begin
+      @(posedge clk);
+      while (new_grants.size() > 0) begin
+        rfo_op op;
+        op = new_grants.pop_front();
+        if ($urandom_range(99) < 60) begin
+          claims.push_back(op);
+          claim_due.push_back(tick + $urandom_range(40));
+        end
+      end
+      for (int i = 0; i < claims.size(); i++)
+        if (claim_due[i] <= tick) begin
+          void'(issue(K_STORE, claims[i].core, claims[i].line));
+          claims.delete(i);
+          claim_due.delete(i);
+          i--;
+        end
+      if ($urandom_range(99) < busy_percent && lookup_queue.size() < 12 && llc_queue.size() < 3) begin
+        int kind;
+        int core;
+        bit [35:0] line;
+        kind = pick_kind();
+        core = kind == K_SNOOP ? 24 + $urandom_range(7) : $urandom_range(cores - 1);
+        line = pool[$urandom_range(pool.size() - 1)];
+        if (in_flight(line) < per_line)
+          void'(issue(kind, core, line));
+      end
+      if (c % 500 == 499)
+        $display("cycle %0d: %0d results, %0d flits so far", tick, results_seen,
+                 flits_seen[0] + flits_seen[1] + flits_seen[2] + flits_seen[3]);
+    end
+  endtask
+
+  task automatic randomise_agents();
+    ack_delay_min = 1;
+    ack_delay_max = 1 + $urandom_range(14);
+    egress_delay_max = $urandom_range(6);
+    llc_ready_mode = $urandom_range(1);
+    llc_ready_percent = 40 + $urandom_range(60);
+  endtask
+
+  task automatic test_random();
+    start_block();
+    make_pool(16, 2);
+    write_timeout(40 + $urandom_range(120));
+    for (int round = 0; round < 4; round++) begin
+      randomise_agents();
+      $display("cycle %0d: random round %0d, ack delay up to %0d, egress delay up to %0d, llc ready mode %0d",
+               tick, round, ack_delay_max, egress_delay_max, llc_ready_mode);
+      random_traffic(900, 70);
+      settle();
+      check_counters($sformatf("after random round %0d", round));
+    end
+  endtask
+
+  // Results held back and egress credits withheld under traffic
+  task automatic test_flow();
+    int held_results;
+    start_block();
+    make_pool(16, 2);
+    write_timeout(120);
+    ack_delay_max = 6;
+    egress_delay_max = 2;
+
+    $display("cycle %0d: llc_res_ready low for 300 cycles", tick);
+    llc_ready_mode = 2;
+    held_results = results_seen;
+    random_traffic(300, 80);
+    if (results_seen != held_results)
+      fail("LLC results transferred while llc_res_ready was low");
+    if (lookup_queue.size() == 0)
+      fail("ingress never backed up while results were held");
+    llc_ready_mode = 0;
+    random_traffic(200, 60);
+
+    for (int c = 0; c < 3; c++) begin
+      $display("cycle %0d: egress class %0d starved for 250 cycles", tick, c);
+      hold_egress[c] = 1;
+      random_traffic(250, 70);
+      hold_egress[c] = 0;
+      random_traffic(100, 50);
+    end
+
+    $display("cycle %0d: every egress class and the results starved together", tick);
+    hold_egress = '{1, 1, 1};
+    llc_ready_mode = 2;
+    random_traffic(200, 80);
+    hold_egress = '{0, 0, 0};
+    llc_ready_mode = 1;
+    llc_ready_percent = 30;
+    egress_delay_max = 12;
+    random_traffic(400, 70);
+    settle();
+    check_counters("after flow control");
+  endtask
+
+  // Reset alone, in mid-traffic and during the sweep, at its minimum length
+  task automatic test_reset();
+    bit [31:0] value;
+    rfo_op read;
+    rfo_op query;
+    start_block(2);
+    make_pool(16, 2);
+    for (int round = 0; round < 3; round++) begin
+      int length;
+      write_timeout(40 + $urandom_range(100));
+      randomise_agents();
+      random_traffic(200 + $urandom_range(1000), 75);
+      length = round == 0 ? 2 : 2 + $urandom_range(3);
+      $display("cycle %0d: rst_n low for %0d cycles in mid-traffic", tick, length);
+      fork
+        apply_reset(length);
+        begin
+          @(negedge clk);
+          ahb_read(REG_ID, value);
+          if (value != 0)
+            fail($sformatf("ID reads 0x%08h in reset", value));
+        end
+      join
+      if (round == 1) begin
+        wait_cycles(50 + $urandom_range(400));
+        $display("cycle %0d: rst_n low for 2 cycles during the sweep", tick);
+        apply_reset(2);
+      end
+      wait_cycles(20);
+      ahb_write(REG_TIMEOUT, 32'h10);
+      read = issue(K_READ, 2, pool[0]);
+      query = issue(K_QUERY, 0, pool[1]);
+      wait_init();
+      expect_register(REG_TIMEOUT, 32'h400, 32'hFFFF, " (write during the sweep)");
+      set_timeout(32'h400);
+      wait_op(read);
+      wait_op(query);
+      if (read.arrival != init_tick + 1)
+        fail($sformatf("the first request after reset went out at cycle %0d, first credit at %0d", read.arrival,
+                       init_tick));
+      if (query.arrival != init_tick)
+        fail($sformatf("the first LLC request after reset was taken at cycle %0d, ports opened at %0d",
+                       query.arrival, init_tick));
+      expect_bits(read, 0, 0, 0, 0, 0);
+      expect_bits(query, 0, 0, 0, 0, 0);
+      settle();
+      check_counters($sformatf("after reset %0d", round));
+    end
+    write_timeout(80);
+    random_traffic(600, 70);
+    settle();
+    check_counters("after the last reset");
+  endtask
+
+  // Results per cycle at the east pins over a window
+  function automatic real rate(longint first, longint last);
+    int count;
+    count = 0;
+    foreach (result_ticks[i])
+      if (result_ticks[i] >= first && result_ticks[i] < last)
+        count++;
+    return real'(count) / real'(last - first);
+  endfunction
+
+  task automatic test_workload();
+    int latency;
+    bit [35:0] lines[$];
+    bit [23:0] sharers[48];
+    bit [23:0] pending[48];
+    longint added[48][24];
+    longint start;
+    real clean;
+    real writing;
+    rfo_op op;
+    int next_line;
+    start_block();
+    measure_latency(latency);
+    $display("FIGURE request_to_result_cycles %0d", latency);
+
+    // Lines shared by cores 0 and 1, across both set halves
+    for (int i = 0; i < 48; i++) begin
+      lines.push_back(line_of(i * 10 + 3, 'h2000 + i));
+      sharers[i] = 24'b11;
+      pending[i] = '0;
+      void'(issue(K_READ, 0, lines[i]));
+      void'(issue(K_READ, 1, lines[i]));
+    end
+    settle();
+
+    // Lookups that leave the filter unchanged
+    $display("cycle %0d: clean lookups", tick);
+    result_ticks.delete();
+    start = tick;
+    while (tick < start + 800) begin
+      @(posedge clk);
+      while (lookup_queue.size() < 4)
+        void'(issue(K_READ, $urandom_range(1), lines[$urandom_range(lines.size() - 1)]));
+      while (llc_queue.size() < 2)
+        void'(issue(K_QUERY, 0, lines[$urandom_range(lines.size() - 1)]));
+    end
+    clean = rate(start + 100, start + 700);
+    wait_quiet();
+    $display("FIGURE clean_lookups_per_cycle %0.3f", clean);
+
+    // Lookups that each write the filter: reads add a sharer, LLC drops remove one
+    $display("cycle %0d: writing lookups", tick);
+    result_ticks.delete();
+    start = tick;
+    next_line = 0;
+    for (int i = 0; i < lines.size(); i++)
+      for (int c = 0; c < 24; c++)
+        added[i][c] = -1;
+    while (tick < start + 800) begin
+      @(posedge clk);
+      foreach (outstanding[i]) begin
+        op = outstanding[i];
+        if (op.result_seen && !op.followed) begin
+          int index;
+          op.followed = 1;
+          for (int j = 0; j < lines.size(); j++)
+            if (lines[j] == op.line)
+              index = j;
+          pending[index][op.core] = 1'b0;
+          if (op.kind == K_READ) begin
+            sharers[index][op.core] = 1'b1;
+            added[index][op.core] = tick;
+          end
+          else
+            sharers[index][op.core] = 1'b0;
+        end
+      end
+      while (lookup_queue.size() < 4) begin
+        int core;
+        next_line = (next_line + 1) % lines.size();
+        core = -1;
+        for (int c = 2; c < 24; c++)
+          if (core < 0 && !sharers[next_line][c] && !pending[next_line][c])
+            core = c;
+        if (core < 0)
+          break;
+        pending[next_line][core] = 1'b1;
+        void'(issue(K_READ, core, lines[next_line]));
+      end
+      for (int attempt = 0; attempt < 8 && llc_queue.size() < 2; attempt++) begin
+        int index;
+        int core;
+        index = $urandom_range(lines.size() - 1);
+        core = 2 + $urandom_range(21);
+        if (sharers[index][core] && !pending[index][core] && added[index][core] >= 0 &&
+            tick > added[index][core] + 20) begin
+          pending[index][core] = 1'b1;
+          void'(issue(K_DROP, core, lines[index]));
+        end
+      end
+    end
+    writing = rate(start + 100, start + 700);
+    wait_quiet();
+    $display("FIGURE writing_lookups_per_cycle %0.3f", writing);
+    settle();
+    if (clean < 1.0)
+      fail($sformatf("clean lookups ran at %0.3f per cycle, the specification gives one per cycle", clean));
+    if (writing < 0.5)
+      fail($sformatf("writing lookups ran at %0.3f per cycle, the specification gives one per two cycles", writing));
+    check_counters("after the workload");
+  endtask
