@@ -58,6 +58,34 @@ package rfo_ecc_pkg;
     return flip;
   endfunction
 
+  // A single-bit error in one of the data bits first to last
+  function automatic logic ecc_flips_any(logic [CHECK_BITS:0] syndrome, int first, int last);
+    logic flips;
+    flips = 1'b0;
+    for (int i = first; i <= last; i++) begin
+      flips = flips | (syndrome[CHECK_BITS-1:0] == POSITIONS[i*6 +: 6]);
+    end
+    return syndrome[CHECK_BITS] && flips;
+  endfunction
+
+  // Hamming position of the one set bit of a difference, and whether exactly one is set
+  function automatic logic [6:0] ecc_difference(logic [26:0] difference);
+    logic [5:0] position;
+    logic one;
+    logic two;
+    position = '0;
+    one = 1'b0;
+    two = 1'b0;
+    for (int i = 0; i < 27; i++) begin
+      if (difference[i]) begin
+        position = position | POSITIONS[i*6 +: 6];
+      end
+      two = two | (one & difference[i]);
+      one = one | difference[i];
+    end
+    return {one && !two, position};
+  endfunction
+
   function automatic logic ecc_single(logic [CHECK_BITS:0] syndrome);
     return syndrome[CHECK_BITS];
   endfunction

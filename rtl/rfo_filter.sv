@@ -122,6 +122,8 @@ module rfo_filter
   logic [63:0] dc_raw [8];
   logic [CHECK_BITS:0] dc_syndrome [8];
   logic [7:0] dc_raw_equal;
+  logic [7:0] dc_sharers_any;
+  logic [6:0] dc_difference [8];
   logic [23:0] dc_replacement;
   logic [8:0] dc_set;
   logic [TAG_BITS-1:0] dc_tag;
@@ -134,7 +136,9 @@ module rfo_filter
       for (int w = 0; w < WAYS; w++) begin
         dc_raw[w] <= '0;
         dc_syndrome[w] <= '0;
+        dc_difference[w] <= '0;
       end
+      dc_sharers_any <= '0;
       dc_raw_equal <= '0;
       dc_replacement <= '0;
       dc_set <= '0;
@@ -147,6 +151,8 @@ module rfo_filter
         dc_raw[w] <= way_rdata[rd_line[8]][w];
         dc_syndrome[w] <= ecc_syndrome(way_rdata[rd_line[8]][w]);
         dc_raw_equal[w] <= way_rdata[rd_line[8]][w][TAG_BITS-1:0] == rd_line[LINE_BITS-1:SET_BITS];
+        dc_sharers_any[w] <= |way_rdata[rd_line[8]][w][56:FIELD_SHARERS];
+        dc_difference[w] <= ecc_difference(way_rdata[rd_line[8]][w][TAG_BITS-1:0] ^ rd_line[LINE_BITS-1:SET_BITS]);
       end
       dc_replacement <= replacement_rdata[rd_line[8]][23:0];
       dc_set <= rd_line[SET_BITS-1:0];
@@ -183,19 +189,25 @@ module rfo_filter
   assign port_tag_equal = port_data[TAG_BITS-1:0] == dc_tag;
   assign history_tag_equal = history_data[TAG_BITS-1:0] == dc_tag;
 
+  // The hit needs only small compares of the syndrome: a corrected tag equals the
+  // lookup's when its one flipped bit is the one bit in which the raw tag differs.
   for (genvar w = 0; w < WAYS; w++) begin : g_decode
-    logic [DATA_BITS-1:0] flip;
-    entry_data_t corrected;
+    logic single;
+    logic double;
     logic tag_flipped;
     logic macro_tag_equal;
+    logic macro_valid;
     logic from_port;
     logic from_history;
-    logic tag_equal;
 
-    assign flip = ecc_flip(dc_syndrome[w]);
-    assign corrected = dc_raw[w][DATA_BITS-1:0] ^ flip;
-    assign tag_flipped = |flip[TAG_BITS-1:0];
-    assign macro_tag_equal = tag_flipped ? (corrected[TAG_BITS-1:0] == dc_tag) : dc_raw_equal[w];
+    assign single = ecc_single(dc_syndrome[w]);
+    assign double = ecc_double(dc_syndrome[w]);
+    assign tag_flipped = ecc_flips_any(dc_syndrome[w], 0, TAG_BITS - 1);
+    assign macro_tag_equal = tag_flipped ? (dc_difference[w][6] && (dc_difference[w][5:0] == dc_syndrome[w][5:0]))
+                                         : dc_raw_equal[w];
+    assign macro_valid = (dc_raw[w][FIELD_VALID] ^ ecc_flips_any(dc_syndrome[w], FIELD_VALID, FIELD_VALID)) &&
+                         (dc_sharers_any[w] || ecc_flips_any(dc_syndrome[w], FIELD_SHARERS, DATA_BITS - 1)) &&
+                         !double;
 
     assign from_port = forward_port && (port_way == 3'(w));
     assign from_history = dc_history && (history_way == 3'(w)) && !from_port;
@@ -203,20 +215,21 @@ module rfo_filter
     always_comb begin
       if (from_port) begin
         way_data[w] = port_data;
-        tag_equal = port_tag_equal;
+        way_valid[w] = port_data[FIELD_VALID];
+        way_hit[w] = port_data[FIELD_VALID] && port_tag_equal;
       end else if (from_history) begin
         way_data[w] = history_data;
-        tag_equal = history_tag_equal;
+        way_valid[w] = history_data[FIELD_VALID];
+        way_hit[w] = history_data[FIELD_VALID] && history_tag_equal;
       end else begin
-        way_data[w] = corrected;
-        tag_equal = macro_tag_equal;
+        way_data[w] = dc_raw[w][DATA_BITS-1:0] ^ ecc_flip(dc_syndrome[w]);
+        way_valid[w] = macro_valid;
+        way_hit[w] = macro_valid && macro_tag_equal;
       end
     end
 
-    assign way_single[w] = ecc_single(dc_syndrome[w]) && !from_port && !from_history;
-    assign way_double[w] = ecc_double(dc_syndrome[w]) && !from_port && !from_history;
-    assign way_valid[w] = way_data[w][FIELD_VALID] && (|way_data[w][56:FIELD_SHARERS]) && !way_double[w];
-    assign way_hit[w] = way_valid[w] && tag_equal;
+    assign way_single[w] = single && !from_port && !from_history;
+    assign way_double[w] = double && !from_port && !from_history;
   end
 
   always_comb begin

@@ -22,7 +22,7 @@ module rfo_inval
   localparam int T = TRACKER_ENTRIES;
 
   logic [T-1:0] has_pending;
-  logic [4:0] first_core [T];
+  logic [CORES-1:0] pending [T];
 
   logic advance;
   logic [T-1:0] below;
@@ -46,25 +46,30 @@ module rfo_inval
     chosen = has_pending & ~below;
   end
 
+  // Lowest pending core of the chosen entry
+  logic [CORES-1:0] chosen_targets;
+  logic [CORES-1:0] chosen_bit;
+
   always_comb begin
     chosen_entry = rfo_pipe_pkg::entry_index(64'(chosen));
-    chosen_core = '0;
+    chosen_targets = '0;
     chosen_line = '0;
     for (int e = 0; e < T; e++) begin
       if (chosen[e]) begin
-        chosen_core = chosen_core | first_core[e];
+        chosen_targets = chosen_targets | pending[e];
         chosen_line = chosen_line | entry_line[e];
       end
     end
+    chosen_bit = chosen_targets & ~(chosen_targets - CORES'(1));
+    chosen_core = rfo_pipe_pkg::core_index(chosen_bit);
   end
 
   assign advance = !inv_valid || inv_ready;
 
-  // Per-entry target vectors, with the lowest core kept ready
+  // Per-entry target vectors
   for (genvar e = 0; e < T; e++) begin : g_entry
     logic [CORES-1:0] pending_q;
     logic has_q;
-    logic [4:0] first_q;
     logic [CORES-1:0] next_pending;
 
     always_comb begin
@@ -72,7 +77,7 @@ module rfo_inval
       if (load && (load_entry == ENTRY_BITS'(e))) begin
         next_pending = load_targets;
       end else if (advance && chosen[e]) begin
-        next_pending[first_q] = 1'b0;
+        next_pending = pending_q & ~chosen_bit;
       end
     end
 
@@ -80,16 +85,14 @@ module rfo_inval
       if (!rst_n) begin
         pending_q <= '0;
         has_q <= 1'b0;
-        first_q <= '0;
       end else begin
         pending_q <= next_pending;
         has_q <= |next_pending;
-        first_q <= rfo_pipe_pkg::lowest_core(next_pending);
       end
     end
 
+    assign pending[e] = pending_q;
     assign has_pending[e] = has_q;
-    assign first_core[e] = first_q;
   end
 
   // Egress output register

@@ -164,11 +164,22 @@ module rfo_resolve
   logic requester_owns;
   logic [4:0] owner_core;
 
+  // Per-way flags in parallel with the hit, so only an AND-OR follows it. A hit on
+  // more than one way, which only a corrupted filter shows, merges their data.
+  logic [7:0] way_sharer;
+  logic [7:0] way_others;
+  logic [7:0] way_owned;
+
   always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      way_sharer[w] = |(way_data[w][56:FIELD_SHARERS] & requester_bit);
+      way_others[w] = |(way_data[w][56:FIELD_SHARERS] & ~requester_bit);
+      way_owned[w] = way_data[w][FIELD_OWNED];
+    end
     hit_select = lowest_way(way_hit);
     hit_data = '0;
-    for (int w = 0; w < 8; w++) begin
-      if (hit_select[w]) begin
+    for (int w = 0; w < WAYS; w++) begin
+      if (way_hit[w]) begin
         hit_data = hit_data | way_data[w];
       end
     end
@@ -177,9 +188,9 @@ module rfo_resolve
   assign hit = |way_hit;
   assign hit_sharers = hit_data[56:FIELD_SHARERS];
   assign others = hit_sharers & ~requester_bit;
-  assign is_sharer = |(hit_sharers & requester_bit);
-  assign has_others = |others;
-  assign was_owned = hit && hit_data[FIELD_OWNED];
+  assign is_sharer = |(way_hit & way_sharer);
+  assign has_others = |(way_hit & way_others);
+  assign was_owned = |(way_hit & way_owned);
   assign requester_owns = was_owned && is_sharer;
   assign owner_core = lowest_core(hit_sharers);
 
@@ -218,7 +229,7 @@ module rfo_resolve
     end
     place_select = have_open ? lowest_way(open_ways) : victim_select;
     victim_data = '0;
-    for (int w = 0; w < 8; w++) begin
+    for (int w = 0; w < WAYS; w++) begin
       if (victim_select[w]) begin
         victim_data = victim_data | way_data[w];
       end
@@ -582,7 +593,7 @@ module rfo_resolve
   assign write_raw = diag_wdata;
 
   always_comb begin
-    for (int w = 0; w < 8; w++) begin
+    for (int w = 0; w < WAYS; w++) begin
       if (d_write_way == 3'(w)) begin
         write_ages[3*w +: 3] = 3'd0;
       end else if (ages[3*w +: 3] == 3'd7) begin

@@ -192,7 +192,8 @@ module rfo_tracker
     logic victim;
     logic update;
     logic allocate;
-    logic start_timer;
+    logic candidate;
+    logic granted;
     logic field_clk;
     entry_kind_t kind_q;
     logic [LINE_BITS-1:0] line_q;
@@ -211,13 +212,14 @@ module rfo_tracker
     assign victim = victim_valid && (alloc_valid ? second_free[e] : first_free[e]);
     assign update = update_valid && act_select[e];
     assign allocate = primary || victim;
-    assign start_timer = (primary && (alloc_phase == PHASE_GRANTED)) ||
-                         (update && update_phase_valid && (update_phase == PHASE_GRANTED));
+    assign candidate = first_free[e] || second_free[e];
+    assign granted = valid_q && (phase_q == PHASE_GRANTED);
 
-    // Gate the fields that only an allocation writes
+    // A free entry that may be allocated loads its fields every cycle, so the gate's
+    // enable comes early and only the data waits for the decision
     rfo_clock_gate u_field_gate (
       .clk(clk),
-      .enable(allocate || !rst_n),
+      .enable(candidate || !rst_n),
       .test_enable(scan_en),
       .gated_clk(field_clk)
     );
@@ -229,10 +231,10 @@ module rfo_tracker
         way_q <= '0;
         owner_q <= '0;
       end else begin
-        kind_q <= primary ? alloc_kind : ENTRY_VICTIM;
-        line_q <= primary ? alloc_line : victim_line;
+        kind_q <= (alloc_valid && first_free[e]) ? alloc_kind : ENTRY_VICTIM;
+        line_q <= (alloc_valid && first_free[e]) ? alloc_line : victim_line;
         way_q <= place_way;
-        owner_q <= primary ? alloc_owner : '0;
+        owner_q <= alloc_owner;
       end
     end
 
@@ -245,22 +247,22 @@ module rfo_tracker
         freed_q <= 1'b0;
       end else begin
         freed_q <= update && update_free;
-        if (allocate) begin
-          valid_q <= 1'b1;
-          phase_q <= primary ? alloc_phase : PHASE_COUNTING;
+        if (!valid_q) begin
+          valid_q <= allocate;
+          phase_q <= (alloc_valid && first_free[e]) ? alloc_phase : PHASE_COUNTING;
           cancelled_q <= 1'b0;
           grant_acked_q <= 1'b0;
-        end else if (update) begin
-          if (update_free) begin
+        end else begin
+          if (update && update_free) begin
             valid_q <= 1'b0;
           end
-          if (update_phase_valid) begin
+          if (update && update_phase_valid) begin
             phase_q <= update_phase;
           end
-          if (update_cancel) begin
+          if (update_cancel && act_select[e]) begin
             cancelled_q <= 1'b1;
           end
-          if (update_grant_ack) begin
+          if (update_grant_ack && act_select[e]) begin
             grant_acked_q <= 1'b1;
           end
         end
@@ -273,23 +275,21 @@ module rfo_tracker
         count_q <= '0;
       end else if (count_load && (count_entry == ENTRY_BITS'(e))) begin
         count_q <= count_value;
-      end else if (allocate) begin
-        count_q <= '0;
-      end else if (update && update_decrement) begin
+      end else if (update_decrement && act_select[e]) begin
         count_q <= count_q - 5'd1;
       end
     end
 
-    // Grant timer and its expiry request
+    // Grant timer: it holds the timeout until the entry is granted, then counts down
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         timer_q <= '0;
         expiry_issued_q <= 1'b0;
-      end else if (start_timer) begin
+      end else if (!granted) begin
         timer_q <= timeout_zero ? 16'd1 : timeout;
         expiry_issued_q <= 1'b0;
       end else begin
-        if ((phase_q == PHASE_GRANTED) && (timer_q != '0)) begin
+        if (timer_q != '0) begin
           timer_q <= timer_q - 16'd1;
         end
         if (expiry_take[e]) begin
@@ -309,7 +309,7 @@ module rfo_tracker
     assign entry_freed[e] = freed_q;
     assign count[e] = count_q;
     assign timer[e] = timer_q;
-    assign expiry_pending[e] = valid_q && (phase_q == PHASE_GRANTED) && (timer_q == '0) && !expiry_issued_q;
+    assign expiry_pending[e] = granted && (timer_q == '0) && !expiry_issued_q;
     assign entry_evict[e] = valid_q && (kind_q == ENTRY_EVICT);
   end
 
