@@ -227,16 +227,19 @@
     hold_release[5] = 0;
     settle();
 
-    // A re-read between the first and the last ack cancels the pre-grant
-    $display("cycle %0d: re-read while a hint counts acks", tick);
-    for (int variant = 0; variant < 2; variant++) begin
+    // A re-read, snoop, store miss or eviction between the first and the last ack cancels the pre-grant
+    $display("cycle %0d: competitors while a hint counts acks", tick);
+    kinds = '{K_READ, K_STORE, K_SNOOP, K_EVICT, K_QUERY, K_DROP};
+    cores = '{5, 5, 29, 0, 0, 5};
+    foreach (kinds[variant]) begin
+      $display("cycle %0d: %s while a hint counts acks", tick, kind_name(kinds[variant]));
       line = line_of(31 + variant, 'h51);
       share(line, '{4, 5, 6});
       settle();
       hold_inval[6] = 1;
       hint = issue(K_HINT, 4, line);
       wait_cycles(40);
-      op = issue(variant == 0 ? K_READ : K_STORE, 5, line);
+      op = issue(kinds[variant], cores[variant], line);
       wait_cycles(40);
       if (op.result_seen)
         fail($sformatf("%s completed while the hint round still counted acks", op.text()));
