@@ -161,6 +161,9 @@ module kilgore_rfo
   entry_data_t way_data [8];
   logic [7:0] way_single;
   logic [7:0] way_double;
+  logic [7:0] way_sharer;
+  logic [7:0] way_others;
+  logic [7:0] way_owned;
   logic [23:0] ages;
   logic [63:0] diag_word;
   logic write_valid;
@@ -215,6 +218,7 @@ module kilgore_rfo
   logic [27:0] payload_rdata;
 
   logic [T-1:0] expiry_pending;
+  logic expiry_any;
   logic [T-1:0] expiry_take;
   logic [LINE_BITS-1:0] entry_line [T];
   logic [T-1:0] entry_evict;
@@ -377,6 +381,7 @@ module kilgore_rfo
     .entry_line(entry_line),
     .entry_evict(entry_evict),
     .expiry_pending(expiry_pending),
+    .expiry_any(expiry_any),
     .expiry_take(expiry_take),
     .diag_request(diag_request),
     .diag_write(diag_write),
@@ -407,12 +412,16 @@ module kilgore_rfo
     .read_ways(read_ways),
     .read_replacement(read_replacement),
     .rd_line(rd_op.lookup.line),
+    .rd_core(rd_op.lookup.core),
     .rd_way(rd_op.way),
     .way_valid(way_valid),
     .way_hit(way_hit),
     .way_data(way_data),
     .way_single(way_single),
     .way_double(way_double),
+    .way_sharer(way_sharer),
+    .way_others(way_others),
+    .way_owned(way_owned),
     .ages(ages),
     .diag_word(diag_word),
     .write_valid(write_valid),
@@ -469,6 +478,7 @@ module kilgore_rfo
     .count_value(count_value),
     .timeout(cfg_timeout),
     .expiry_pending(expiry_pending),
+    .expiry_any(expiry_any),
     .expiry_take(expiry_take),
     .entry_line(entry_line),
     .entry_evict(entry_evict),
@@ -497,6 +507,9 @@ module kilgore_rfo
     .way_data(way_data),
     .way_single(way_single),
     .way_double(way_double),
+    .way_sharer(way_sharer),
+    .way_others(way_others),
+    .way_owned(way_owned),
     .ages(ages),
     .diag_word(diag_word),
     .diag_wdata(diag_wdata),

@@ -16,6 +16,7 @@ module rfo_filter
   input  logic read_replacement,
 
   input  logic [LINE_BITS-1:0] rd_line,
+  input  logic [4:0] rd_core,
   input  logic [2:0] rd_way,
 
   output logic [7:0] way_valid,
@@ -23,6 +24,9 @@ module rfo_filter
   output entry_data_t way_data [8],
   output logic [7:0] way_single,
   output logic [7:0] way_double,
+  output logic [7:0] way_sharer,
+  output logic [7:0] way_others,
+  output logic [7:0] way_owned,
   output logic [23:0] ages,
   output logic [63:0] diag_word,
 
@@ -52,7 +56,6 @@ module rfo_filter
   logic [63:0] port_raw;
   entry_data_t port_data;
   logic [23:0] port_ages;
-  logic [2:0] port_way;
   logic [8:0] port_set;
   logic port_forward;
 
@@ -130,6 +133,8 @@ module rfo_filter
   logic [2:0] dc_way;
   logic dc_same_set;
   logic dc_history;
+  logic [7:0] dc_history_ways;
+  logic [CORES-1:0] dc_requester_bit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,6 +151,8 @@ module rfo_filter
       dc_way <= '0;
       dc_same_set <= 1'b0;
       dc_history <= 1'b0;
+      dc_history_ways <= '0;
+      dc_requester_bit <= '0;
     end else begin
       for (int w = 0; w < WAYS; w++) begin
         dc_raw[w] <= way_rdata[rd_line[8]][w];
@@ -160,21 +167,20 @@ module rfo_filter
       dc_way <= rd_way;
       dc_same_set <= rd_line[SET_BITS-1:0] == dc_set;
       dc_history <= port_forward && (rd_line[SET_BITS-1:0] == port_set);
+      dc_history_ways <= {WAYS{port_forward && (rd_line[SET_BITS-1:0] == port_set)}} & port_ways;
+      dc_requester_bit <= core_bit(rd_core);
     end
   end
 
   // Write history, the RS write of the cycle before
-  logic [2:0] history_way;
   entry_data_t history_data;
   logic [23:0] history_ages;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      history_way <= '0;
       history_data <= '0;
       history_ages <= '0;
     end else begin
-      history_way <= port_way;
       history_data <= port_data;
       history_ages <= port_ages;
     end
@@ -186,6 +192,17 @@ module rfo_filter
   logic history_tag_equal;
 
   assign forward_port = dc_same_set && port_forward;
+
+  // Requester flags of the forwarded words, so that ways select flags and not data
+  logic port_sharer;
+  logic port_others;
+  logic history_sharer;
+  logic history_others;
+
+  assign port_sharer = |(port_data[56:FIELD_SHARERS] & dc_requester_bit);
+  assign port_others = |(port_data[56:FIELD_SHARERS] & ~dc_requester_bit);
+  assign history_sharer = |(history_data[56:FIELD_SHARERS] & dc_requester_bit);
+  assign history_others = |(history_data[56:FIELD_SHARERS] & ~dc_requester_bit);
   assign port_tag_equal = port_data[TAG_BITS-1:0] == dc_tag;
   assign history_tag_equal = history_data[TAG_BITS-1:0] == dc_tag;
 
@@ -209,22 +226,36 @@ module rfo_filter
                          (dc_sharers_any[w] || ecc_flips_any(dc_syndrome[w], FIELD_SHARERS, DATA_BITS - 1)) &&
                          !double;
 
-    assign from_port = forward_port && (port_way == 3'(w));
-    assign from_history = dc_history && (history_way == 3'(w)) && !from_port;
+    logic [DATA_BITS-1:0] flip;
+    logic [CORES-1:0] macro_sharers;
+
+    assign from_port = forward_port && port_ways[w];
+    assign from_history = dc_history_ways[w] && !from_port;
+    assign flip = ecc_flip(dc_syndrome[w]);
+    assign macro_sharers = dc_raw[w][56:FIELD_SHARERS] ^ flip[56:FIELD_SHARERS];
 
     always_comb begin
       if (from_port) begin
         way_data[w] = port_data;
         way_valid[w] = port_data[FIELD_VALID];
         way_hit[w] = port_data[FIELD_VALID] && port_tag_equal;
+        way_sharer[w] = port_sharer;
+        way_others[w] = port_others;
+        way_owned[w] = port_data[FIELD_OWNED];
       end else if (from_history) begin
         way_data[w] = history_data;
         way_valid[w] = history_data[FIELD_VALID];
         way_hit[w] = history_data[FIELD_VALID] && history_tag_equal;
+        way_sharer[w] = history_sharer;
+        way_others[w] = history_others;
+        way_owned[w] = history_data[FIELD_OWNED];
       end else begin
-        way_data[w] = dc_raw[w][DATA_BITS-1:0] ^ ecc_flip(dc_syndrome[w]);
+        way_data[w] = dc_raw[w][DATA_BITS-1:0] ^ flip;
         way_valid[w] = macro_valid;
         way_hit[w] = macro_valid && macro_tag_equal;
+        way_sharer[w] = |(macro_sharers & dc_requester_bit);
+        way_others[w] = |(macro_sharers & ~dc_requester_bit);
+        way_owned[w] = dc_raw[w][FIELD_OWNED] ^ ecc_flips_any(dc_syndrome[w], FIELD_OWNED, FIELD_OWNED);
       end
     end
 
@@ -255,7 +286,6 @@ module rfo_filter
       port_raw <= '0;
       port_data <= '0;
       port_ages <= '0;
-      port_way <= '0;
       port_set <= '0;
       port_forward <= 1'b0;
     end else if (sweep_active) begin
@@ -267,7 +297,6 @@ module rfo_filter
       port_raw <= '0;
       port_data <= '0;
       port_ages <= '0;
-      port_way <= '0;
       port_set <= sweep_count;
       port_forward <= 1'b0;
     end else begin
@@ -279,7 +308,6 @@ module rfo_filter
       port_raw <= write_raw;
       port_data <= write_data;
       port_ages <= write_ages;
-      port_way <= write_way;
       port_set <= dc_set;
       port_forward <= write_valid;
     end

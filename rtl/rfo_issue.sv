@@ -31,6 +31,7 @@ module rfo_issue
   input  logic [TRACKER_ENTRIES-1:0] entry_evict,
 
   input  logic [TRACKER_ENTRIES-1:0] expiry_pending,
+  input  logic expiry_any,
   output logic [TRACKER_ENTRIES-1:0] expiry_take,
 
   input  logic diag_request,
@@ -73,7 +74,6 @@ module rfo_issue
   logic evict_block;
   logic room_lookup;
   logic room_internal;
-  logic [1:0] rotation;
 
   logic go;
   logic ack_ok;
@@ -104,7 +104,7 @@ module rfo_issue
   // Internal operations, acks first
   assign ack_ok = staged_valid && room_internal &&
                   ((staged_kind == ACK_GRANT) || !half_busy[staged_set[8]]);
-  assign expiry_ok = (|expiry_pending) && room_internal;
+  assign expiry_ok = expiry_any && room_internal;
   assign diag_ok = diag_pending && !rd_valid && !dc_valid && !half_busy[diag_pending_set[8]];
 
   assign issue_ack = go && ack_ok;
@@ -119,12 +119,28 @@ module rfo_issue
   assign source_ok[SOURCE_REQUEST] = mesh_valid[1] && !evict_block;
   assign source_ok[SOURCE_HINT] = hint_valid;
 
+  // Sources ahead of each one in the rotation, kept decoded so that a source is
+  // selected two gates after the candidates are valid
+  logic [3:0] ahead [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        ahead[s] <= 4'((1 << s) - 1);
+      end
+    end else if (issue_lookup) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int other = 0; other < 4; other++) begin
+          ahead[s][other] <= ((other - int'(selected_source) - 1) & 3) < ((s - int'(selected_source) - 1) & 3);
+        end
+      end
+    end
+  end
+
   always_comb begin
-    logic [7:0] doubled;
-    logic [7:0] first;
-    doubled = {source_ok, source_ok} & ~((8'd1 << rotation) - 8'd1);
-    first = doubled & ~(doubled - 8'd1);
-    source_select = (first[3:0] | first[7:4]) & {4{lookup_allowed}};
+    for (int s = 0; s < 4; s++) begin
+      source_select[s] = source_ok[s] && !(|(source_ok & ahead[s])) && lookup_allowed;
+    end
   end
 
   assign issue_lookup = |source_select;
@@ -257,14 +273,6 @@ module rfo_issue
       evict_block <= 1'b0;
     end else begin
       evict_block <= issue_ack && (staged_kind == ACK_INVALIDATION) && staged_evict;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rotation <= '0;
-    end else if (issue_lookup) begin
-      rotation <= selected_source + 2'd1;
     end
   end
 

@@ -16,6 +16,9 @@ module rfo_resolve
   input  entry_data_t way_data [8],
   input  logic [7:0] way_single,
   input  logic [7:0] way_double,
+  input  logic [7:0] way_sharer,
+  input  logic [7:0] way_others,
+  input  logic [7:0] way_owned,
   input  logic [23:0] ages,
   input  logic [63:0] diag_word,
   input  logic [63:0] diag_wdata,
@@ -164,18 +167,9 @@ module rfo_resolve
   logic requester_owns;
   logic [4:0] owner_core;
 
-  // Per-way flags in parallel with the hit, so only an AND-OR follows it. A hit on
-  // more than one way, which only a corrupted filter shows, merges their data.
-  logic [7:0] way_sharer;
-  logic [7:0] way_others;
-  logic [7:0] way_owned;
-
+  // The filter gives per-way requester flags beside the hit, so only an AND-OR follows
+  // it. A hit on more than one way, which only a corrupted filter shows, merges their data.
   always_comb begin
-    for (int w = 0; w < WAYS; w++) begin
-      way_sharer[w] = |(way_data[w][56:FIELD_SHARERS] & requester_bit);
-      way_others[w] = |(way_data[w][56:FIELD_SHARERS] & ~requester_bit);
-      way_owned[w] = way_data[w][FIELD_OWNED];
-    end
     hit_select = lowest_way(way_hit);
     hit_data = '0;
     for (int w = 0; w < WAYS; w++) begin

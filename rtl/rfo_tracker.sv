@@ -51,6 +51,7 @@ module rfo_tracker
 
   input  logic [15:0] timeout,
   output logic [TRACKER_ENTRIES-1:0] expiry_pending,
+  output logic expiry_any,
   input  logic [TRACKER_ENTRIES-1:0] expiry_take,
 
   output logic [LINE_BITS-1:0] entry_line [TRACKER_ENTRIES],
@@ -83,6 +84,7 @@ module rfo_tracker
   logic [15:0] timer [T];
 
   logic [T-1:0] entry_valid;
+  logic [T-1:0] expiry_next;
   logic [T-1:0] act_select;
   logic [T-1:0] first_free;
   logic [T-1:0] second_free;
@@ -207,6 +209,7 @@ module rfo_tracker
     logic [4:0] count_q;
     logic [15:0] timer_q;
     logic expiry_issued_q;
+    logic expiry_q;
 
     assign primary = alloc_valid && first_free[e];
     assign victim = victim_valid && (alloc_valid ? second_free[e] : first_free[e]);
@@ -309,8 +312,27 @@ module rfo_tracker
     assign entry_freed[e] = freed_q;
     assign count[e] = count_q;
     assign timer[e] = timer_q;
-    assign expiry_pending[e] = granted && (timer_q == '0) && !expiry_issued_q;
+    // Register the expiry request, without the one that IS takes in this cycle
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        expiry_q <= 1'b0;
+      end else begin
+        expiry_q <= expiry_next[e];
+      end
+    end
+
+    assign expiry_pending[e] = expiry_q;
+
+    assign expiry_next[e] = granted && (timer_q == '0) && !expiry_issued_q && !expiry_take[e];
     assign entry_evict[e] = valid_q && (kind_q == ENTRY_EVICT);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expiry_any <= 1'b0;
+    end else begin
+      expiry_any <= |expiry_next;
+    end
   end
 
   // Entries held by hints
