@@ -118,7 +118,8 @@ module rfo_regs (
   endfunction
 
   // Capture the address phase
-  assign address_phase = ahb_hsel & ahb_hready & ahb_htrans[1];
+  // Transfers are ignored until the initialisation sweep ends, as at every other port.
+  assign address_phase = ahb_hsel & ahb_hready & ahb_htrans[1] & init_done;
   assign read_offset = ahb_haddr[7:2];
 
   always_ff @(posedge clk) begin

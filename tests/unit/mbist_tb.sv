@@ -304,16 +304,19 @@ module mbist_tb;
   task automatic test_registers();
     int requests;
 
+    $display("registers: closed until the sweep ends");
+    expect_register("ID before INIT_DONE", 32'h0000_0000, 32'h0);
+    expect_register("STATUS before INIT_DONE", 32'h0C, 32'h0);
+    init_done = 1'b1;
+
     $display("registers: reset values and decode");
     expect_register("ID", 32'h0000_0000, 32'h5246_4F01);
     expect_register("ID above the block", 32'hFFFF_FF00, 32'h5246_4F01);
     expect_register("CTRL", 32'h04, 32'h1);
     expect_register("TIMEOUT", 32'h08, 32'h400);
-    expect_register("STATUS", 32'h0C, 32'h0);
     expect_register("ECC_LOG", 32'h18, 32'h0);
     expect_register("unmapped 0x3C", 32'h3C, 32'h0);
     expect_register("unmapped 0xFC", 32'hFC, 32'h0);
-    init_done = 1'b1;
     expect_register("STATUS with INIT_DONE", 32'h0C, 32'h1);
     check("hreadyout and hresp", {ahb_hreadyout, ahb_hresp}, 2'b10);
 
@@ -438,6 +441,7 @@ module mbist_tb;
   task automatic run_bist(input logic [19:0] expected_fail);
     int measured;
     $display("bist: starting, expecting fail vector %05h", expected_fail);
+    init_done = 1'b1;
     @(negedge clk);
     bist_mode = 1'b1;
     cycles(2);
