@@ -68,8 +68,9 @@ package rfo_ecc_pkg;
     return syndrome[CHECK_BITS] && flips;
   endfunction
 
-  // Hamming position of the one set bit of a difference, and whether exactly one is set
-  function automatic logic [6:0] ecc_difference(logic [26:0] difference);
+  // For the data bits first and up whose bits are set: two or more {8}, exactly one {7},
+  // and the Hamming position of the one {5:0}
+  function automatic logic [7:0] ecc_census(logic [26:0] bits, int first);
     logic [5:0] position;
     logic one;
     logic two;
@@ -77,13 +78,13 @@ package rfo_ecc_pkg;
     one = 1'b0;
     two = 1'b0;
     for (int i = 0; i < 27; i++) begin
-      if (difference[i]) begin
-        position = position | POSITIONS[i*6 +: 6];
+      if (bits[i] && (first + i < DATA_BITS)) begin
+        position = position | POSITIONS[(first + i)*6 +: 6];
       end
-      two = two | (one & difference[i]);
-      one = one | difference[i];
+      two = two | (one & bits[i]);
+      one = one | bits[i];
     end
-    return {one && !two, position};
+    return {two, one && !two, position};
   endfunction
 
   function automatic logic ecc_single(logic [CHECK_BITS:0] syndrome);

@@ -126,7 +126,10 @@ module rfo_filter
   logic [CHECK_BITS:0] dc_syndrome [8];
   logic [7:0] dc_raw_equal;
   logic [7:0] dc_sharers_any;
-  logic [6:0] dc_difference [8];
+  logic [7:0] dc_difference [8];
+  logic [7:0] dc_others [8];
+  logic [7:0] dc_raw_sharer;
+  logic [5:0] dc_requester_position;
   logic [23:0] dc_replacement;
   logic [8:0] dc_set;
   logic [TAG_BITS-1:0] dc_tag;
@@ -136,15 +139,39 @@ module rfo_filter
   logic [7:0] dc_history_ways;
   logic [CORES-1:0] dc_requester_bit;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int w = 0; w < WAYS; w++) begin
+  for (genvar w = 0; w < WAYS; w++) begin : g_read
+    logic [63:0] word;
+
+    assign word = way_rdata[rd_line[8]][w];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
         dc_raw[w] <= '0;
         dc_syndrome[w] <= '0;
+        dc_raw_equal[w] <= 1'b0;
+        dc_sharers_any[w] <= 1'b0;
         dc_difference[w] <= '0;
+        dc_others[w] <= '0;
+        dc_raw_sharer[w] <= 1'b0;
+      end else begin
+        dc_raw[w] <= word;
+        dc_syndrome[w] <= ecc_syndrome(word);
+        dc_raw_equal[w] <= word[TAG_BITS-1:0] == rd_line[LINE_BITS-1:SET_BITS];
+        dc_sharers_any[w] <= |word[56:FIELD_SHARERS];
+        dc_difference[w] <= ecc_census(word[TAG_BITS-1:0] ^ rd_line[LINE_BITS-1:SET_BITS], 0);
+        dc_others[w] <= ecc_census({3'b000, word[56:FIELD_SHARERS] & ~rd_requester_bit}, FIELD_SHARERS);
+        dc_raw_sharer[w] <= |(word[56:FIELD_SHARERS] & rd_requester_bit);
       end
-      dc_sharers_any <= '0;
-      dc_raw_equal <= '0;
+    end
+  end
+
+  logic [CORES-1:0] rd_requester_bit;
+
+  assign rd_requester_bit = core_bit(rd_core);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dc_requester_position <= '0;
       dc_replacement <= '0;
       dc_set <= '0;
       dc_tag <= '0;
@@ -154,13 +181,6 @@ module rfo_filter
       dc_history_ways <= '0;
       dc_requester_bit <= '0;
     end else begin
-      for (int w = 0; w < WAYS; w++) begin
-        dc_raw[w] <= way_rdata[rd_line[8]][w];
-        dc_syndrome[w] <= ecc_syndrome(way_rdata[rd_line[8]][w]);
-        dc_raw_equal[w] <= way_rdata[rd_line[8]][w][TAG_BITS-1:0] == rd_line[LINE_BITS-1:SET_BITS];
-        dc_sharers_any[w] <= |way_rdata[rd_line[8]][w][56:FIELD_SHARERS];
-        dc_difference[w] <= ecc_difference(way_rdata[rd_line[8]][w][TAG_BITS-1:0] ^ rd_line[LINE_BITS-1:SET_BITS]);
-      end
       dc_replacement <= replacement_rdata[rd_line[8]][23:0];
       dc_set <= rd_line[SET_BITS-1:0];
       dc_tag <= rd_line[LINE_BITS-1:SET_BITS];
@@ -168,7 +188,8 @@ module rfo_filter
       dc_same_set <= rd_line[SET_BITS-1:0] == dc_set;
       dc_history <= port_forward && (rd_line[SET_BITS-1:0] == port_set);
       dc_history_ways <= {WAYS{port_forward && (rd_line[SET_BITS-1:0] == port_set)}} & port_ways;
-      dc_requester_bit <= core_bit(rd_core);
+      dc_requester_bit <= rd_requester_bit;
+      dc_requester_position <= (rd_core < 5'(CORES)) ? POSITIONS[(FIELD_SHARERS + int'(rd_core))*6 +: 6] : 6'd0;
     end
   end
 
@@ -227,12 +248,23 @@ module rfo_filter
                          !double;
 
     logic [DATA_BITS-1:0] flip;
-    logic [CORES-1:0] macro_sharers;
+    logic requester_flipped;
+    logic others_flipped;
+    logic macro_sharer;
+    logic macro_others;
 
     assign from_port = forward_port && port_ways[w];
     assign from_history = dc_history_ways[w] && !from_port;
     assign flip = ecc_flip(dc_syndrome[w]);
-    assign macro_sharers = dc_raw[w][56:FIELD_SHARERS] ^ flip[56:FIELD_SHARERS];
+
+    // Requester flags of the corrected word from the RD census of the raw sharers
+    assign requester_flipped = single && (dc_requester_position != '0) &&
+                               (dc_syndrome[w][5:0] == dc_requester_position);
+    assign others_flipped = ecc_flips_any(dc_syndrome[w], FIELD_SHARERS, DATA_BITS - 1) && !requester_flipped;
+    assign macro_sharer = dc_raw_sharer[w] ^ requester_flipped;
+    assign macro_others = dc_others[w][7] ||
+                          (dc_others[w][6] && !(others_flipped && (dc_syndrome[w][5:0] == dc_others[w][5:0]))) ||
+                          (!dc_others[w][6] && others_flipped);
 
     always_comb begin
       if (from_port) begin
@@ -253,8 +285,8 @@ module rfo_filter
         way_data[w] = dc_raw[w][DATA_BITS-1:0] ^ flip;
         way_valid[w] = macro_valid;
         way_hit[w] = macro_valid && macro_tag_equal;
-        way_sharer[w] = |(macro_sharers & dc_requester_bit);
-        way_others[w] = |(macro_sharers & ~dc_requester_bit);
+        way_sharer[w] = macro_sharer;
+        way_others[w] = macro_others;
         way_owned[w] = dc_raw[w][FIELD_OWNED] ^ ecc_flips_any(dc_syndrome[w], FIELD_OWNED, FIELD_OWNED);
       end
     end

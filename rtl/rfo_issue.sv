@@ -177,25 +177,30 @@ module rfo_issue
 
   assign ack_reads = issue_ack && (staged_kind != ACK_GRANT);
 
+  // Lookups and internal operations never issue together, so each term stands alone in an OR
+  logic diag_reads;
+
+  assign diag_reads = issue_diag && !diag_pending_write;
+
+  logic [8:0] candidate_set [4];
+
+  assign candidate_set[SOURCE_LLC] = llc_lookup.line[8:0];
+  assign candidate_set[SOURCE_SNOOP] = mesh_lookup[0].line[8:0];
+  assign candidate_set[SOURCE_REQUEST] = mesh_lookup[1].line[8:0];
+  assign candidate_set[SOURCE_HINT] = hint_lookup.line[8:0];
+
   always_comb begin
     read_half = '0;
     read_row = '0;
-    read_ways = '0;
-    read_replacement = 1'b0;
-    if (issue_lookup) begin
-      read_half = {selected_lookup.line[8], !selected_lookup.line[8]};
-      read_row = selected_lookup.line[7:0];
-      read_ways = 8'hFF;
-      read_replacement = 1'b1;
-    end else if (ack_reads) begin
-      read_half = {staged_set[8], !staged_set[8]};
-      read_row = staged_set[7:0];
-      read_replacement = 1'b1;
-    end else if (issue_diag && !diag_pending_write) begin
-      read_half = {diag_pending_set[8], !diag_pending_set[8]};
-      read_row = diag_pending_set[7:0];
-      read_ways = 8'(1) << diag_pending_way;
+    for (int s = 0; s < 4; s++) begin
+      read_half = read_half | ({candidate_set[s][8], !candidate_set[s][8]} & {2{source_select[s]}});
+      read_row = read_row | (candidate_set[s][7:0] & {8{source_select[s]}});
     end
+    read_half = read_half | ({staged_set[8], !staged_set[8]} & {2{ack_reads}}) |
+                ({diag_pending_set[8], !diag_pending_set[8]} & {2{diag_reads}});
+    read_row = read_row | (staged_set[7:0] & {8{ack_reads}}) | (diag_pending_set[7:0] & {8{diag_reads}});
+    read_ways = {8{issue_lookup}} | ((8'(1) << diag_pending_way) & {8{diag_reads}});
+    read_replacement = issue_lookup || ack_reads;
   end
 
   // Lowest expired entry
