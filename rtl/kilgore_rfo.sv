@@ -4,7 +4,7 @@ module kilgore_rfo
   import rfo_pkg::*;
   import rfo_pipe_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 40
+  parameter int TRACKER_ENTRIES = 24
 ) (
   input  logic clk,
   input  logic rst_n,
