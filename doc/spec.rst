@@ -161,12 +161,12 @@ Rules
 
 These are the only stalls, bypasses and replays.
 
-1. **Tracker order.** The tracker match of an operation in C2 reads the tracker flops before the operation ahead of it has acted. So the operation in C3 compares its line with the lines that the operation ahead touched in its own C3, which are registered at the end of that cycle: its line, if it matched an entry or allocated one, and its victim's line, if it allocated an entry for the victim. On a match the operation is replayed. The two free entries chosen in C2 skip those that the operation in C3 chose, and the count of entries held by hints includes the hint in C3.
+1. **Tracker order.** The tracker match of an operation in C2 reads the tracker flops before the operation ahead of it has acted. So the operation ahead registers, at the end of its own C3, what it changed: the line of every entry it matched, allocated or acted on (an internal operation acts on its entry's line), the victim's line if it allocated an entry for the victim, the set and ways of the entries it allocated, and whether it freed an entry. The operation in C3 is replayed if its line equals one of those lines. It excludes the registered ways from its choice of a free way or victim when its set is the same. If it would park for want of a free entry or way in the cycle after an entry was freed, it is replayed instead, so that it sees the freed entry. The two free entries chosen in C2 skip those that the operation in C3 chose, and the count of entries held by hints includes the hint in C3.
 2. **Filter forwarding.** An operation in C3 whose set equals the set that the operation in C4 writes, or that was written in the cycle before, takes that way's entry and the set's replacement state from the forwarded write. The newest write wins. One write-history register serves this.
 3. **Write port.** A filter write in C4 holds the port of its set half for that cycle, so no operation of that half issues then. An operation of the other half, or one that uses no filter port, may issue. This is why lookups that write run at one per two cycles, and clean lookups at one per cycle.
 4. **Payload port.** Every operation makes at most one payload access, in C4: a write at the entry it allocates, or a read at the entry it acts on, whose data completes its egress message or result one cycle later. The owner's core number is also held in the tracker flops, so the claim decision in C3 needs no payload read.
 5. **Park and replay.** An operation that must wait (its line has an entry, or it needs an entry or a way and none is free) is parked. It keeps its buffer slot, returns no credit, makes no result and writes nothing. It is reissued once the entry it waits on is freed, or, when it waited for a free entry or way, once any entry is freed. A replayed operation is reissued from its buffer in order. A hint that would park or replay is dropped and counted.
-6. **Room at issue.** IS issues a lookup only when the LLC result queue, the response queue and the grant and release queue each have room for one message from it, one from every operation in flight, and one for every completion that a round has reserved. Internal operations issue ahead of lookups and wait only for room in the grant and release queue.
+6. **Room at issue.** IS issues a lookup only when the LLC result queue, the response queue and the grant and release queue each have room for one message from it, one from every operation in flight, and one for every completion that a round has reserved. Internal operations issue ahead of lookups and wait only for room in the grant and release queue, for one message from them and one from every operation in flight.
 
 Operations
 ==========
@@ -341,6 +341,13 @@ A lookup of the line while a hint entry is counting acks cancels the pre-grant. 
 An entry is freed only by a claim, a release ack, a grant ack in the closing phase, or the last ack of a cancelled or demand round. A store miss that finds no entry makes its requester the owner at its own C4 write, so a hint that arrives after its own store miss finds its core the owner and is dropped.
 
 An ack that names an entry that is not waiting for it (not valid, or in another phase) is consumed and has no effect.
+
+A response can be overtaken on the mesh by an invalidation of a later round, because the two travel in different classes. So a core that receives an invalidation for a line while its own store miss to that line is outstanding must ack it at once and, when the response arrives, discard it and send the store miss again. The protocol model found this case, and it holds for the cores, not for this block.
+
+Model checking
+--------------
+
+The protocol and the pipeline are model-checked in Murphi before and beside the RTL (``make model``, outside CI). The protocol model holds the messages between the block, two cores, a snooping agent and the LLC, with one or two lines and two tracker entries. The pipeline model holds stages C1 to C4 cycle by cycle with one set of two ways, its replacement ages, two tracker entries and the payload rows, with only the stalls, bypasses and replays of rules 1 to 6. Both check ownership, data versions, order and deadlock. The models found five cases that the plan's rules missed, and the specification above carries their fixes: the core's rule for a response overtaken by an invalidation, and in rule 1 the lines of internal operations, the ways of new entries and the replay after a free, and in rule 6 the room counted for internal operations. Each is a testbench case. The models' sizes, what they leave out and their last results are in the model's own documentation (model/README.rst).
 
 Flow control
 ============
