@@ -579,6 +579,27 @@ module rfo_resolve
     end
   end
 
+  // Allocations as flat sums of products, because they fan out to every tracker entry
+  // at the end of DC; they equal d_alloc and d_victim of the action above
+  logic lookup_free;
+  logic hint_allowed;
+  logic take_primary;
+  logic take_victim;
+
+  assign lookup_free = is_lookup && !replay_order && !act_valid;
+  assign hint_allowed = hint_enable && !hint_full && free_valid[0];
+  assign take_primary = lookup_free && free_valid[0] &&
+                        (((kind == KIND_STORE) && hit && !requester_owns && has_others) ||
+                         (((kind == KIND_SNOOP) || (kind == KIND_EVICT)) && hit) ||
+                         ((kind == KIND_HINT) && hint_allowed && !(hit && requester_owns) &&
+                          (hit || (!no_way && (!victim_taken || free_valid[1])))));
+  assign take_victim = lookup_free && !hit && victim_taken && free_valid[0] &&
+                       ((kind == KIND_READ) || (kind == KIND_STORE) ||
+                        ((kind == KIND_HINT) && hint_allowed && free_valid[1]));
+
+  allocation_primary: assert property (@(posedge clk) disable iff (!rst_n) take_primary == d_alloc);
+  allocation_victim: assert property (@(posedge clk) disable iff (!rst_n) take_victim == d_victim);
+
   // Filter write, with the written way made youngest
   assign write_valid = d_write;
   assign write_way = d_write_way;
@@ -599,12 +620,12 @@ module rfo_resolve
   end
 
   // Tracker writes at the end of DC
-  assign alloc_valid = d_alloc;
+  assign alloc_valid = take_primary;
   assign alloc_kind = d_alloc_kind;
   assign alloc_phase = d_alloc_phase;
   assign alloc_owner = d_alloc_owner;
   assign alloc_line = line;
-  assign victim_valid = d_victim;
+  assign victim_valid = take_victim;
   assign victim_line = {victim_data[TAG_BITS-1:0], line[SET_BITS-1:0]};
   assign place_way = d_place;
   assign update_valid = d_update;

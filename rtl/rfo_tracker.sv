@@ -185,13 +185,17 @@ module rfo_tracker
   assign hint_full = hint_count >= (ENTRY_BITS + 1)'(T - 4);
 
   // Entry state, written at the end of DC
+  logic allocate_first;
+  logic allocate_second;
+
+  assign allocate_first = alloc_valid || victim_valid;
+  assign allocate_second = alloc_valid && victim_valid;
+
   logic timeout_zero;
 
   assign timeout_zero = timeout == '0;
 
   for (genvar e = 0; e < T; e++) begin : g_entry
-    logic primary;
-    logic victim;
     logic update;
     logic allocate;
     logic candidate;
@@ -211,10 +215,8 @@ module rfo_tracker
     logic expiry_issued_q;
     logic expiry_q;
 
-    assign primary = alloc_valid && first_free[e];
-    assign victim = victim_valid && (alloc_valid ? second_free[e] : first_free[e]);
+    assign allocate = (first_free[e] && allocate_first) || (second_free[e] && allocate_second);
     assign update = update_valid && act_select[e];
-    assign allocate = primary || victim;
     assign candidate = first_free[e] || second_free[e];
     assign granted = valid_q && (phase_q == PHASE_GRANTED);
 
