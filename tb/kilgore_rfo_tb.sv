@@ -112,6 +112,7 @@ module kilgore_rfo_tb;
 
   // Reset and sweep
   bit reset_asserted;
+  bit reset_seen;
   longint reset_assert_tick;
   longint reset_release_tick;
   bit init_seen;
@@ -495,6 +496,7 @@ module kilgore_rfo_tb;
     if (reset_cycles_left > 0) begin
       if (!reset_asserted) begin
         reset_asserted = 1;
+        reset_seen = 1;
         reset_assert_tick = tick;
         bench_reset();
       end
@@ -506,11 +508,11 @@ module kilgore_rfo_tb;
       reset_asserted = 0;
       reset_release_tick = tick;
     end
-    if (reset_asserted) begin
+    if (reset_asserted || !reset_seen) begin
       mesh_in_valid <= 1'b0;
       llc_req_valid <= 1'b0;
       llc_res_ready <= 1'b0;
-      if (tick >= reset_assert_tick + 2 && !bist_mode)
+      if (reset_seen && tick >= reset_assert_tick + 2 && !bist_mode)
         check_closed("in reset");
     end
     else if (!init_seen) begin
@@ -876,6 +878,7 @@ module kilgore_rfo_tb;
   // Sequencer
   initial begin
     model = new();
+    void'($value$plusargs("debug_set=%d", model.ctx.debug_set));
     tick = 0;
     errors = 0;
     seed = 1;
@@ -894,6 +897,7 @@ module kilgore_rfo_tb;
     llc_txn_next = 0;
     init_seen = 0;
     reset_asserted = 0;
+    reset_seen = 0;
     reset_cycles_left = 0;
     reset_assert_tick = 0;
     reset_release_tick = 0;

@@ -11,6 +11,7 @@ class rfo_context;
   int others_hint_max;
   int serial;
   int release_slack;
+  int debug_set;
 
   function new();
     now = 0;
@@ -23,6 +24,7 @@ class rfo_context;
     others_hint_max = 0;
     serial = 0;
     release_slack = 80;
+    debug_set = -1;
   endfunction
 
   // Range of tracker sizes still possible

@@ -10,8 +10,8 @@ class rfo_set_model;
   int hint_max;
   string failure;
 
-  localparam int SEARCH_LIMIT = 20000;
-  localparam int STATE_LIMIT = 256;
+  localparam int SEARCH_LIMIT = 60000;
+  localparam int STATE_LIMIT = 1024;
 
   function new(rfo_context ctx, int set_index);
     rfo_set_state s;
@@ -116,6 +116,11 @@ class rfo_set_model;
         if (found[i].hint_overdue())
           overdue = 1;
       if (overdue) begin
+        if (ctx.debug_set == set_index) begin
+          $display("model set %0d at %0d: %0d states before the overdue hints", set_index, ctx.now, found.size());
+          foreach (found[i])
+            $display("%s", found[i].text());
+        end
         states = found;
         return advance(G_HINTS, seen);
       end
@@ -141,6 +146,11 @@ class rfo_set_model;
     end
     states = found;
     update_counts();
+    if (ctx.debug_set == set_index) begin
+      $display("model set %0d at %0d after goal %0d: %0d states", set_index, ctx.now, goal, states.size());
+      foreach (states[i])
+        $display("%s", states[i].text());
+    end
     return 1;
   endfunction
 

@@ -714,6 +714,16 @@ class rfo_set_state;
   endfunction
 
   // Every state one event further on
+  // Focused on one line, events of other lines wait, except those of the line of the oldest hint,
+  // which later events may not overtake
+  function bit in_focus(bit focused, bit [35:0] focus, bit [35:0] line);
+    int first_hint;
+    if (!focused || line == focus)
+      return 1;
+    first_hint = oldest_hint();
+    return first_hint >= 0 && ops[first_hint].line == line;
+  endfunction
+
   function void expand(ref rfo_set_state next[$], input bit focused, input bit [35:0] focus);
     rfo_set_state s;
     int first_hint;
@@ -725,7 +735,7 @@ class rfo_set_state;
       if (!first_for_entry(k) || acks[k].sent + 3 > ctx.now || acks[k].sent > limit)
         continue;
       i = entry_for_index(acks[k].index);
-      if (focused && i >= 0 && entries[i].line != focus)
+      if (i >= 0 && !in_focus(focused, focus, entries[i].line))
         continue;
       s = copy();
       void'(s.apply_ack(k));
@@ -743,7 +753,7 @@ class rfo_set_state;
             next.push_back(s);
         end
       end
-      else if (!focused || ops[i].line == focus) begin
+      else if (in_focus(focused, focus, ops[i].line)) begin
         s = copy();
         if (s.apply_demand(i))
           next.push_back(s);
@@ -751,7 +761,7 @@ class rfo_set_state;
     end
     foreach (entries[i])
       if (entries[i].phase == P_GRANTED && entries[i].grant_floor + entries[i].timeout <= ctx.now &&
-          (!focused || entries[i].line == focus)) begin
+          in_focus(focused, focus, entries[i].line)) begin
         s = copy();
         s.release_entry(i, "timer");
         s.last_valid = 0;

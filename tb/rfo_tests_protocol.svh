@@ -174,12 +174,14 @@
   task automatic test_races();
     rfo_op hint;
     rfo_op op;
+    rfo_op other;
+    rfo_ingress stray;
     rfo_op ops[$];
     bit [35:0] line;
     longint credits_before;
     longint last_ack;
-    int kinds[6];
-    int cores[6];
+    int kinds[$];
+    int cores[$];
     int outcomes[2];
     start_block();
     write_timeout(3000);
@@ -196,9 +198,13 @@
       credits_before = request_credits_returned;
       op = issue(kinds[k], cores[k], line);
       wait_release(line);
+      if (op.source == S_LLC)
+        other = issue(K_QUERY, 0, line_of(200 + k, 'h77));
       wait_cycles(40);
       if (op.result_seen || op.response_seen)
         fail($sformatf("%s completed before the release ack", op.text()));
+      if (op.source == S_LLC && !other.result_seen)
+        fail("an LLC request was not taken while one skid buffer slot held a parked request");
       if ((kinds[k] == K_READ || kinds[k] == K_STORE) && request_credits_returned != credits_before)
         fail($sformatf("request credit returned while %s was parked", op.text()));
       hold_release[1] = 0;
@@ -229,8 +235,8 @@
 
     // A re-read, snoop, store miss or eviction between the first and the last ack cancels the pre-grant
     $display("cycle %0d: competitors while a hint counts acks", tick);
-    kinds = '{K_READ, K_STORE, K_SNOOP, K_EVICT, K_QUERY, K_DROP};
-    cores = '{5, 5, 29, 0, 0, 5};
+    kinds = '{K_READ, K_STORE, K_STORE, K_SNOOP, K_EVICT, K_QUERY, K_DROP};
+    cores = '{5, 5, 4, 29, 0, 0, 5};
     foreach (kinds[variant]) begin
       $display("cycle %0d: %s while a hint counts acks", tick, kind_name(kinds[variant]));
       line = line_of(31 + variant, 'h51);
@@ -252,6 +258,33 @@
         fail($sformatf("%s completed at cycle %0d, before the last ack of the hint round at %0d", op.text(),
                        op.result_tick, last_ack));
     end
+
+    // A grant ack for an entry still counting has no effect: the claim then waits for the real one
+    $display("cycle %0d: grant ack for an entry that is not granted", tick);
+    line = line_of(38, 'h52);
+    share(line, '{4, 6});
+    settle();
+    hold_inval[6] = 1;
+    hint = issue(K_HINT, 4, line);
+    wait_cycles(40);
+    stray = new(3);
+    stray.opcode = A_GRANT;
+    stray.index = entry_of_line(line);
+    stray.core = 4;
+    ack_queue.push_back(stray);
+    wait_cycles(20);
+    hold_grant[4] = 1;
+    hold_inval[6] = 0;
+    wait_granted(hint);
+    op = issue(K_STORE, 4, line);
+    wait_op(op);
+    expect_bits(op, 0, 0, 0, 0, 1);
+    other = issue(K_STORE, 5, line);
+    wait_cycles(40);
+    if (other.result_seen)
+      fail("a store miss completed before the grant ack of a claimed entry");
+    hold_grant[4] = 0;
+    single(other);
 
     // Timer expiry aimed at the cycle of the claim
     $display("cycle %0d: expiry against claim", tick);

@@ -101,6 +101,56 @@
     end
   endtask
 
+  task automatic expect_flits(int mclass, int first_count, int count, string what);
+    if (flits_seen[mclass] - first_count != count)
+      fail($sformatf("%0d %s left with credit returns held, the stop's buffers take 4", flits_seen[mclass] - first_count,
+                     what));
+  endtask
+
+  task automatic egress_credit_use();
+    rfo_op op;
+    rfo_op ops[$];
+    bit [35:0] line;
+    int first_count;
+
+    // Five invalidations of one round
+    line = line_of(90, 'hE00);
+    share(line, '{1, 2, 3, 4, 5});
+    settle();
+    hold_egress[0] = 1;
+    first_count = flits_seen[M_INVAL];
+    op = issue(K_STORE, 6, line);
+    wait_cycles(60);
+    expect_flits(M_INVAL, first_count, 4, "invalidations");
+    hold_egress[0] = 0;
+    single(op);
+
+    // Five grants
+    hold_egress[1] = 1;
+    first_count = flits_seen[M_GRANT];
+    ops.delete();
+    for (int i = 0; i < 5; i++)
+      ops.push_back(issue(K_HINT, 10 + i, line_of(91 + i, 'hE01)));
+    wait_cycles(60);
+    expect_flits(M_GRANT, first_count, 4, "grants");
+    hold_egress[1] = 0;
+    wait_cycles(20);
+    foreach (ops[i])
+      void'(issue(K_STORE, ops[i].core, ops[i].line));
+    settle();
+
+    // Five responses
+    hold_egress[2] = 1;
+    first_count = flits_seen[M_RESPONSE];
+    ops.delete();
+    for (int i = 0; i < 5; i++)
+      ops.push_back(issue(K_SNOOP, 24 + i, line_of(96 + i, 'hE02)));
+    wait_cycles(60);
+    expect_flits(M_RESPONSE, first_count, 4, "responses");
+    hold_egress[2] = 0;
+    settle();
+  endtask
+
   // Results held back and egress credits withheld under traffic
   task automatic test_flow();
     int held_results;
@@ -109,6 +159,10 @@
     write_timeout(120);
     ack_delay_max = 6;
     egress_delay_max = 2;
+
+    // Each egress class sends four flits on its starting credits and then waits
+    $display("cycle %0d: egress credits in use", tick);
+    egress_credit_use();
 
     $display("cycle %0d: llc_res_ready low for 300 cycles", tick);
     llc_ready_mode = 2;
