@@ -220,7 +220,21 @@ module rfo_issue
 
   assign expiry_take = expiry_first & {T{issue_expiry}};
 
-  // Stage the next ack
+  // Stage the next ack, with its entry's set; an index beyond the tracker reads as zero
+  logic [8:0] ack_set;
+  logic ack_evict;
+
+  always_comb begin
+    ack_set = '0;
+    ack_evict = 1'b0;
+    for (int e = 0; e < T; e++) begin
+      if (ack_entry == ENTRY_BITS'(e)) begin
+        ack_set = ack_set | entry_line[e][SET_BITS-1:0];
+        ack_evict = ack_evict | entry_evict[e];
+      end
+    end
+  end
+
   logic stage_free;
 
   assign stage_free = !staged_valid || issue_ack;
@@ -237,8 +251,8 @@ module rfo_issue
       staged_valid <= ack_kind != ACK_NONE;
       staged_kind <= ack_kind;
       staged_entry <= ack_entry;
-      staged_set <= entry_line[ack_entry][SET_BITS-1:0];
-      staged_evict <= entry_evict[ack_entry];
+      staged_set <= ack_set;
+      staged_evict <= ack_evict;
     end else if (issue_ack) begin
       staged_valid <= 1'b0;
     end
