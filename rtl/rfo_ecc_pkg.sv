@@ -68,8 +68,8 @@ package rfo_ecc_pkg;
     return syndrome[CHECK_BITS] && flips;
   endfunction
 
-  // For the data bits first and up whose bits are set: two or more {8}, exactly one {7},
-  // and the Hamming position of the one {5:0}
+  // Census of set bits among the data bits from first up: two or more in bit 7,
+  // exactly one in bit 6, and the Hamming position of that one in bits 5:0
   function automatic logic [7:0] ecc_census(logic [26:0] bits, int first);
     logic [5:0] position;
     logic one;

@@ -328,7 +328,7 @@ module rfo_issue
     end
   end
 
-  // Messages each stage may still queue, for the room rule
+  // Messages each stage may still queue, for the room check at issue
   logic rd_result;
   logic rd_response;
   logic rd_grant;

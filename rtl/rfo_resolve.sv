@@ -115,7 +115,7 @@ module rfo_resolve
     COMPLETE_RESULT   = 2'd3
   } completion_t;
 
-  // DC operation and the lines that the operation ahead touched (rule 1)
+  // DC operation and the lines that the operation ahead touched
   logic dc_valid;
   // The tracker takes the entry index from RD, and only way bit 0 marks an eviction ack
   /* verilator lint_off UNUSEDSIGNAL */
@@ -230,7 +230,7 @@ module rfo_resolve
     end
   end
 
-  // DC: tracker order (rule 1)
+  // DC: replay behind an operation that acted on the same line
   logic replay_order;
 
   assign replay_order = (ahead_line_valid && (line == ahead_line)) ||
