@@ -152,6 +152,9 @@ module kilgore_rfo_tb;
   int llc_ready_mode;
   int llc_ready_percent;
   int results_seen;
+  int llc_taken;
+  int llc_answered;
+  int llc_free_ticks;
   longint last_activity;
   longint result_ticks[$];
 
@@ -250,6 +253,9 @@ module kilgore_rfo_tb;
     for (int c = 0; c < 3; c++)
       hold_egress[c] = 0;
     init_seen = 0;
+    llc_taken = 0;
+    llc_answered = 0;
+    llc_free_ticks = 0;
     counted_base = '{flits_seen[M_GRANT], flits_seen[M_RELEASE]};
     model.reset();
   endfunction
@@ -478,6 +484,8 @@ module kilgore_rfo_tb;
       op.result_seen = 1;
       op.result_tick = tick;
       op.result = data;
+      if (op.source == S_LLC)
+        llc_answered++;
       check_release_window(op, "LLC result");
       if (m.claimed) begin
         if (!grant_open.exists(m.line))
@@ -584,6 +592,7 @@ module kilgore_rfo_tb;
         op = llc_queue.pop_front();
         op.arrival = tick;
         op.sent = 1;
+        llc_taken++;
         if (trace)
           $display("cycle %0d: LLC request %s", tick, op.text());
         model.lookup(op);
@@ -611,6 +620,14 @@ module kilgore_rfo_tb;
     llc_res_ready <= ready;
     if (llc_res_valid && ready)
       take_result(llc_res_data);
+
+    // A skid buffer with at most one request in it has a free slot
+    if (llc_taken - llc_answered <= 1)
+      llc_free_ticks++;
+    else
+      llc_free_ticks = 0;
+    if (llc_free_ticks > 3 && !llc_req_ready)
+      fail("llc_req_ready low while the skid buffer has a free slot");
 
     step_llc_request();
 

@@ -148,44 +148,54 @@
     clear_ecc();
     check_ecc_registers("after clearing");
 
-    // Every single-bit error of one word, and a spread of double errors
-    $display("cycle %0d: every bit position", tick);
-    a = line_of(36, 'h444);
-    share(a, '{1, 2});
+    // Every single-bit error in every way of a set, and a spread of double errors
+    $display("cycle %0d: every bit position of every way", tick);
+    for (int w = 0; w < 8; w++)
+      share(line_of(36, 'h440 + w), '{1 + w, 9});
     settle();
-    diag_check(36, 0, clean);
-    for (int i = 0; i < 64; i++) begin
-      diag_write(36, 0, clean ^ (64'd1 << i));
-      op = issue(K_QUERY, 0, a);
-      wait_op(op);
-      expect_bits(op, 1, 0, 0, 0, 0);
+    for (int w = 0; w < 8; w++) begin
+      a = line_of(36, 'h440 + w);
+      diag_check(36, w, clean);
+      for (int i = 0; i < 64; i++) begin
+        diag_write(36, w, clean ^ (64'd1 << i));
+        op = issue(K_QUERY, 0, a);
+        wait_op(op);
+        expect_bits(op, 1, 0, 0, 0, 0);
+      end
+      for (int i = 0; i < 4; i++) begin
+        diag_write(36, w, clean ^ (64'd1 << (i * 16 + w)) ^ (64'd1 << ((i * 16 + w + 23) % 64)));
+        op = issue(K_QUERY, 0, a);
+        wait_op(op);
+        expect_bits(op, 0, 0, 0, 0, 0);
+        if (!op.result[61])
+          fail("uncorrectable bit clear in the result of a set with a double error");
+      end
+      diag_write(36, w, clean);
     end
-    for (int i = 0; i < 16; i++) begin
-      diag_write(36, 0, clean ^ (64'd1 << (i * 4)) ^ (64'd1 << ((i * 4 + 17 + i) % 64)));
-      op = issue(K_QUERY, 0, a);
-      wait_op(op);
-      expect_bits(op, 0, 0, 0, 0, 0);
-      if (!op.result[61])
-        fail("uncorrectable bit clear in the result of a set with a double error");
-    end
-    diag_write(36, 0, clean);
     settle();
     check_ecc_registers("after every bit position");
     clear_ecc();
 
-    // With test_mode high no lookup writes a macro
-    $display("cycle %0d: lookup with test_mode high", tick);
-    @(negedge clk);
-    test_mode <= 1'b1;
-    op = issue(K_READ, 3, line_of(37, 'h555));
-    wait_op(op);
-    @(negedge clk);
-    test_mode <= 1'b0;
-    settle();
-    diag_read(37, 0, raw);
-    if (raw != 0)
-      fail($sformatf("a lookup with test_mode high wrote 0x%016h into the filter", raw));
-    model.diag_write(37, 0, raw);
-    op = issue(K_QUERY, 0, line_of(37, 'h555));
-    single(op);
+    // With test_mode high no lookup writes a macro: each way of each half in turn
+    $display("cycle %0d: lookups with test_mode high", tick);
+    for (int half = 0; half < 2; half++)
+      for (int w = 0; w < 8; w++) begin
+        int set_index;
+        set_index = 37 + half * 256;
+        a = line_of(set_index, 'h550 + w);
+        @(negedge clk);
+        test_mode <= 1'b1;
+        op = issue(K_READ, 3, a);
+        wait_op(op);
+        @(negedge clk);
+        test_mode <= 1'b0;
+        settle();
+        diag_read(set_index, w, raw);
+        if (raw != 0)
+          fail($sformatf("a lookup with test_mode high wrote 0x%016h into set %0d way %0d", raw, set_index, w));
+        model.diag_write(set_index, w, raw);
+        op = issue(K_READ, 3, a);
+        single(op);
+        expect_bits(op, 0, 0, 0, 0, 0);
+      end
   endtask

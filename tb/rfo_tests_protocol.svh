@@ -96,6 +96,24 @@
       fail("a hint for a line with an entry was granted");
     store = issue(K_STORE, 6, line);
     single(store);
+    // A hint dropped on a counting line changes nothing, even when the round is then cancelled
+    line = line_of(262, 'h13);
+    share(line, '{7, 9});
+    hold_inval[7] = 1;
+    hint = issue(K_HINT, 9, line);
+    wait_cycles(30);
+    other = issue(K_HINT, 8, line);
+    wait_cycles(30);
+    op = issue(K_READ, 10, line);
+    wait_cycles(20);
+    hold_inval[7] = 0;
+    single(op);
+    if (hint.granted || other.granted)
+      fail("a hint was granted on a line whose round was cancelled");
+    op = issue(K_QUERY, 0, line);
+    single(op);
+    expect_bits(op, 1, 0, 0, 0, 0);
+
     ahb_write(REG_CTRL, 0);
     model.ctx.hint_en = 0;
     hint = issue(K_HINT, 9, line_of(5, 'h14));
