@@ -34,7 +34,33 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "kilgore_rfo_tb",
+    "files": [
+      "tb/rfo_tb_pkg.sv",
+      "tb/kilgore_rfo_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=hints",
+      "+test=races",
+      "+test=capacity",
+      "+test=flow",
+      "+test=ecc",
+      "+test=reset +seed=3",
+      "+test=bist",
+      "+test=bist_faults +bist_fault_0=sa1:g_half[0].g_way[3].u_way:17:5 +bist_fault_1=tf_down:g_half[1].u_replacement:100:9 +bist_fault_2=cf_words:u_payload:10:3:11:4:1 +bist_fault_3=cf_bits:g_half[1].g_way[6].u_way:200:12:40 +bist_expect=A4008",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": null,
   "macros": [
