@@ -195,6 +195,7 @@ module kilgore_rfo
   logic [4:0] alloc_owner;
   logic [LINE_BITS-1:0] alloc_line;
   logic victim_valid;
+  logic victim_first;
   logic [LINE_BITS-1:0] victim_line;
   logic [2:0] place_way;
   logic update_valid;
@@ -464,6 +465,7 @@ module kilgore_rfo
     .alloc_owner(alloc_owner),
     .alloc_line(alloc_line),
     .victim_valid(victim_valid),
+    .victim_first(victim_first),
     .victim_line(victim_line),
     .place_way(place_way),
     .update_valid(update_valid),
@@ -540,6 +542,7 @@ module kilgore_rfo
     .alloc_owner(alloc_owner),
     .alloc_line(alloc_line),
     .victim_valid(victim_valid),
+    .victim_first(victim_first),
     .victim_line(victim_line),
     .place_way(place_way),
     .update_valid(update_valid),

@@ -50,10 +50,11 @@ package rfo_pipe_pkg;
 
   typedef logic [56:0] entry_data_t;
 
+  // The caller gives whether any sharer is set; the word is all zero when none is
   function automatic entry_data_t entry_word(logic [TAG_BITS-1:0] tag, logic owned, logic pregrant,
-                                             logic [CORES-1:0] sharers);
+                                             logic [CORES-1:0] sharers, logic keep);
     entry_data_t word;
-    if (sharers == '0) begin
+    if (!keep) begin
       word = '0;
     end else begin
       word = '0;

@@ -52,6 +52,7 @@ module rfo_resolve
   output logic [4:0] alloc_owner,
   output logic [LINE_BITS-1:0] alloc_line,
   output logic victim_valid,
+  output logic victim_first,
   output logic [LINE_BITS-1:0] victim_line,
   output logic [2:0] place_way,
   output logic update_valid,
@@ -148,6 +149,7 @@ module rfo_resolve
   logic [LINE_BITS-1:0] line;
   logic [TAG_BITS-1:0] tag;
   logic [CORES-1:0] requester_bit;
+  logic requester_is_core;
 
   assign is_lookup = dc_valid && (dc_op.op == OP_LOOKUP);
   assign kind = dc_op.lookup.kind;
@@ -155,6 +157,7 @@ module rfo_resolve
   assign line = dc_op.lookup.line;
   assign tag = line[LINE_BITS-1:SET_BITS];
   assign requester_bit = core_bit(requester);
+  assign requester_is_core = requester < 5'(CORES);
 
   logic hit;
   logic [7:0] hit_select;
@@ -243,6 +246,7 @@ module rfo_resolve
   logic d_owned;
   logic d_pregrant;
   logic [CORES-1:0] d_sharers;
+  logic d_keep;
   logic d_raw_write;
   logic d_alloc;
   entry_kind_t d_alloc_kind;
@@ -285,6 +289,7 @@ module rfo_resolve
     d_owned = 1'b0;
     d_pregrant = 1'b0;
     d_sharers = '0;
+    d_keep = 1'b0;
     d_raw_write = 1'b0;
     d_alloc = 1'b0;
     d_alloc_kind = ENTRY_HINT;
@@ -351,6 +356,7 @@ module rfo_resolve
             d_write_way = act_way;
             d_owned = 1'b1;
             d_sharers = requester_bit;
+            d_keep = requester_is_core;
             d_update = 1'b1;
             d_free = act_grant_acked;
             d_phase_valid = !act_grant_acked;
@@ -378,6 +384,7 @@ module rfo_resolve
                 if (!is_sharer) begin
                   d_write = 1'b1;
                   d_sharers = hit_sharers | requester_bit;
+                  d_keep = 1'b1;
                 end
               end else if (!requester_owns) begin
                 if (has_others && !free_valid[0]) begin
@@ -388,6 +395,7 @@ module rfo_resolve
                   d_write = 1'b1;
                   d_owned = 1'b1;
                   d_sharers = requester_bit;
+                  d_keep = requester_is_core;
                   if (has_others) begin
                     d_alloc = 1'b1;
                     d_alloc_kind = ENTRY_STORE;
@@ -410,6 +418,7 @@ module rfo_resolve
               d_place = way_index(place_select);
               d_owned = kind == KIND_STORE;
               d_sharers = requester_bit;
+              d_keep = requester_is_core;
               d_victim = victim_taken;
               d_targets_valid = victim_taken;
               d_targets = victim_data[56:FIELD_SHARERS];
@@ -455,6 +464,7 @@ module rfo_resolve
                 d_owned = 1'b1;
                 d_pregrant = 1'b1;
                 d_sharers = requester_bit;
+                d_keep = requester_is_core;
                 d_grant = 1'b1;
               end
             end else if (no_way || (victim_taken && !free_valid[1])) begin
@@ -469,6 +479,7 @@ module rfo_resolve
               d_owned = 1'b1;
               d_pregrant = 1'b1;
               d_sharers = requester_bit;
+              d_keep = requester_is_core;
               d_grant = 1'b1;
               d_victim = victim_taken;
               d_targets_valid = victim_taken;
@@ -482,6 +493,7 @@ module rfo_resolve
             if (hit && is_sharer) begin
               d_write = 1'b1;
               d_sharers = hit_sharers & ~requester_bit;
+              d_keep = has_others;
             end
           end
 
@@ -496,6 +508,7 @@ module rfo_resolve
       d_write_way = act_way;
       d_tag = act_line[LINE_BITS-1:SET_BITS];
       d_sharers = core_bit(act_owner);
+      d_keep = act_owner < 5'(CORES);
       d_line_touched = act_valid;
       case (dc_op.op)
         OP_ACK_INVALIDATION: begin
@@ -603,7 +616,8 @@ module rfo_resolve
   // Filter write, with the written way made youngest
   assign write_valid = d_write;
   assign write_way = d_write_way;
-  assign write_data = entry_word(d_tag, d_owned, d_pregrant, d_sharers);
+  // The entry stays valid only with a sharer, known per case without reducing d_sharers
+  assign write_data = entry_word(d_tag, d_owned, d_pregrant, d_sharers, d_keep);
   assign write_raw_valid = d_raw_write;
   assign write_raw = diag_wdata;
 
@@ -626,6 +640,7 @@ module rfo_resolve
   assign alloc_owner = d_alloc_owner;
   assign alloc_line = line;
   assign victim_valid = take_victim;
+  assign victim_first = (kind == KIND_READ) || ((kind == KIND_STORE) && !hit);
   assign victim_line = {victim_data[TAG_BITS-1:0], line[SET_BITS-1:0]};
   assign place_way = d_place;
   assign update_valid = d_update;

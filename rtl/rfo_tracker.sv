@@ -35,6 +35,7 @@ module rfo_tracker
   input  logic [4:0] alloc_owner,
   input  logic [LINE_BITS-1:0] alloc_line,
   input  logic victim_valid,
+  input  logic victim_first,
   input  logic [LINE_BITS-1:0] victim_line,
   input  logic [2:0] place_way,
   input  logic update_valid,
@@ -89,6 +90,7 @@ module rfo_tracker
   logic [T-1:0] first_free;
   logic [T-1:0] second_free;
   logic [ENTRY_BITS:0] hint_count;
+  logic hint_added;
 
   // RD: line and set match of every entry
   logic [T-1:0] line_match;
@@ -182,7 +184,9 @@ module rfo_tracker
 
   assign free_valid[0] = |first_free;
   assign free_valid[1] = |second_free;
-  assign hint_full = hint_count >= (ENTRY_BITS + 1)'(T - 4);
+  // A hint allocated in the cycle before counts from a register beside the count
+  assign hint_full = (hint_count >= (ENTRY_BITS + 1)'(T - 4)) ||
+                     (hint_added && (hint_count == (ENTRY_BITS + 1)'(T - 5)));
 
   // Entry state, written at the end of DC
   logic allocate_first;
@@ -236,8 +240,8 @@ module rfo_tracker
         way_q <= '0;
         owner_q <= '0;
       end else begin
-        kind_q <= (alloc_valid && first_free[e]) ? alloc_kind : ENTRY_VICTIM;
-        line_q <= (alloc_valid && first_free[e]) ? alloc_line : victim_line;
+        kind_q <= (first_free[e] && !victim_first) ? alloc_kind : ENTRY_VICTIM;
+        line_q <= (first_free[e] && !victim_first) ? alloc_line : victim_line;
         way_q <= place_way;
         owner_q <= alloc_owner;
       end
@@ -254,7 +258,7 @@ module rfo_tracker
         freed_q <= update && update_free;
         if (!valid_q) begin
           valid_q <= allocate;
-          phase_q <= (alloc_valid && first_free[e]) ? alloc_phase : PHASE_COUNTING;
+          phase_q <= (first_free[e] && !victim_first) ? alloc_phase : PHASE_COUNTING;
           cancelled_q <= 1'b0;
           grant_acked_q <= 1'b0;
         end else begin
@@ -338,18 +342,24 @@ module rfo_tracker
   end
 
   // Entries held by hints
-  logic hint_allocated;
   logic hint_freed;
 
-  assign hint_allocated = alloc_valid && (alloc_kind == ENTRY_HINT);
   assign hint_freed = update_valid && update_free && act_valid && (act_kind == ENTRY_HINT);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      hint_added <= 1'b0;
+    end else begin
+      hint_added <= alloc_valid && (alloc_kind == ENTRY_HINT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       hint_count <= '0;
-    end else if (hint_allocated && !hint_freed) begin
+    end else if (hint_added && !hint_freed) begin
       hint_count <= hint_count + 1'b1;
-    end else if (hint_freed && !hint_allocated) begin
+    end else if (hint_freed && !hint_added) begin
       hint_count <= hint_count - 1'b1;
     end
   end

@@ -6,7 +6,7 @@ out=build/pipeline/unit
 mkdir -p "$out"
 
 # The tracker's clock gates instantiate the kit's ICG cell, which Verilator needs a model of
-icg_model=${ICG_MODEL:-models/ICGx1_ASAP7_75t_R.v}
+icg_model=${ICG_MODEL:-models/ICGx1_ASAP7_75t_L.v}
 if [ ! -f "$icg_model" ]; then
   echo "run_pipeline: $icg_model is missing, so the smoke test cannot build"
   exit 1
