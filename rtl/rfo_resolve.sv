@@ -390,7 +390,7 @@ module rfo_resolve
                 if (has_others && !free_valid[0]) begin
                   d_result = 1'b0;
                   d_response = 1'b0;
-                  d_outcome = OUTCOME_PARK_ANY;
+                  d_outcome = ahead_freed ? OUTCOME_REPLAY : OUTCOME_PARK_ANY;
                 end else begin
                   d_write = 1'b1;
                   d_owned = 1'b1;
@@ -411,7 +411,7 @@ module rfo_resolve
             end else if (no_way) begin
               d_outcome = ahead_freed ? OUTCOME_REPLAY : OUTCOME_PARK_ANY;
             end else if (victim_taken && !free_valid[0]) begin
-              d_outcome = OUTCOME_PARK_ANY;
+              d_outcome = ahead_freed ? OUTCOME_REPLAY : OUTCOME_PARK_ANY;
             end else begin
               d_write = 1'b1;
               d_write_way = way_index(place_select);
@@ -433,7 +433,7 @@ module rfo_resolve
               d_result = 1'b1;
               d_response = kind == KIND_SNOOP;
             end else if (!free_valid[0]) begin
-              d_outcome = OUTCOME_PARK_ANY;
+              d_outcome = ahead_freed ? OUTCOME_REPLAY : OUTCOME_PARK_ANY;
             end else begin
               d_write = 1'b1;
               d_alloc = 1'b1;
