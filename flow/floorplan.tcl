@@ -45,6 +45,8 @@ set cell_area 0.0
 set scan_area 0.0
 set macro_area 0.0
 set cell_count 0
+set buffers 0
+set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -53,6 +55,8 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cell_count
+  if {[regexp {^(BUF|HB|TIE)} [$master getName]]} { incr buffers }
+  if {[string match *_SL [$master getName]]} { incr slvt }
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
     set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -73,8 +77,8 @@ if {[info exists ::env(FLOORPLAN_OUTLINE)] && [llength $::env(FLOORPLAN_OUTLINE)
 }
 set height [expr {round($height / $row_height) * $row_height}]
 set width [expr {round($width / $site_width) * $site_width}]
-utl::info FLW 104 [format "cells %d, %.0f um2 (%.0f um2 with scan flops), macros %.0f um2" \
-  $cell_count $cell_area $scan_area $macro_area]
+utl::info FLW 104 [format "cells %d, %d without buffers and ties, %.1f%% SLVT; %.0f um2 (%.0f um2 with scan flops), macros %.0f um2" \
+  $cell_count [expr {$cell_count - $buffers}] [expr {100.0 * $slvt / $cell_count}] $cell_area $scan_area $macro_area]
 utl::info FLW 105 [format "outline %s: %.3f x %.3f um, %.1f%% utilization with scan flops" \
   $outline_source $width $height [expr {100.0 * ($scan_area + $macro_area) / ($width * $height)}]]
 
@@ -233,7 +237,8 @@ source flow/pins.tcl
 # Record the sizes for the run records
 file mkdir build/flow/floorplan
 set record [open build/flow/floorplan/outline.txt w]
-puts $record [format "cells %d\ncell_area_um2 %.1f\nscan_cell_area_um2 %.1f\nmacro_area_um2 %.1f" $cell_count $cell_area $scan_area $macro_area]
+puts $record [format "cells %d\nlogic_cells %d\nslvt_pct %.1f" $cell_count [expr {$cell_count - $buffers}] [expr {100.0 * $slvt / $cell_count}]]
+puts $record [format "cell_area_um2 %.1f\nscan_cell_area_um2 %.1f\nmacro_area_um2 %.1f" $cell_area $scan_area $macro_area]
 puts $record [format "outline %s\nwidth_um %.3f\nheight_um %.3f" $outline_source $width $height]
 puts $record [format "north_strip_um %.2f\nsouth_strip_um %.2f\nsouth_gap_um %.2f" $north_strip $south_strip $south_gap]
 close $record

@@ -79,7 +79,7 @@ test_check_floorplan: $(FLOW_BUILD)/place_global/kilgore_rfo.odb
 
 # Constraints and taps of every mode on the globally placed design
 early: $(FLOW_BUILD)/place_global/kilgore_rfo.odb
-	signoff run signoff/kilgore_rfo.toml --early $<
+	signoff run signoff/kilgore_rfo.toml -j $(FLOW_THREADS) --early $<
 
 # Each mode's SDC against the globally placed netlist: every name matches,
 # and check_setup finds nothing

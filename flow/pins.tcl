@@ -39,6 +39,7 @@ set east {}
 set south {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   if {[string match mesh_* $name]} {
     lappend west $name
   } elseif {[string match llc_* $name]} {

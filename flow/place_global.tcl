@@ -10,8 +10,9 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 global_placement -skip_io -density 0.60 -pad_left 0 -pad_right 0
 source flow/pins.tcl
 
-# Place again, driven by timing and routability
-global_placement -density 0.60 -pad_left 0 -pad_right 0 -timing_driven -routability_driven
+# Place again. Timing-driven placement repairs the whole netlist twice and
+# took 20 minutes here, so timing is left to the repair after placement.
+global_placement -density 0.60 -pad_left 0 -pad_right 0
 
 # Stitch the chains by location
 source flow/scan_stitch.tcl

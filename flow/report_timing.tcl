@@ -13,10 +13,10 @@ set resolve_registers [get_cells -quiet -filter "ref_name =~ SDFH*" u_resolve/*]
 
 set stages [list \
   "west input" [list -from $west_inputs] \
-  "issue to macro" [list -to $macro_inputs] \
+  "issue to macro" [list -from [all_registers] -to $macro_inputs] \
   "macro to RD" [list -through $macro_outputs] \
-  "tracker match" [list -to $tracker_registers] \
-  "DC" [list -to $resolve_registers] \
+  "tracker match" [list -from [all_registers] -to $tracker_registers] \
+  "DC" [list -from [all_registers] -to $resolve_registers] \
   "outputs" [list -to [all_outputs]] \
   "any" {}]
 

@@ -1,0 +1,6 @@
+run,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,core_area_um2,cell_area_um2,cells,slvt_pct,note
+place_r01_pin_slots,83a6d01,power grid,,,,,,43474,10644,89012,21.0,pin placement found 136 slots for 138 south pins
+place_r02_first_placement,83a6d01,detailed placement,-6.8,-387.5,-3.4,,,43474,,87421,14.7,global placement 1500 s
+place_r03_no_routability,aa25ee8,detailed placement,0.5,0.0,-2.2,,,43066,,84813,14.7,global placement 1368 s without routability rounds
+place_r04_timing_driven_cost,0cbd768,global placement,-94.6,-9365.8,,,,40175,,,,synthesis buffers removed; global placement 1141 s
+place_r05_plain_placement,0cbd768,detailed placement,-30.1,-6637.4,0.0,,,40175,,72504,16.5,global placement 200 s; detailed placement and repair 2234 s
