@@ -146,6 +146,17 @@ class rfo_ref_model;
     return domain(set_index).states[0].word[way];
   endfunction
 
+  // Way that the next new line of an idle set takes
+  function int next_way(int set_index);
+    rfo_set_state s;
+    int status[8];
+    bit [56:0] data[8];
+    bit victim;
+    s = domain(set_index).states[0];
+    s.decode_set(status, data);
+    return s.choose_way(status, data, victim);
+  endfunction
+
   function bit [31:0] ecc_log();
     bit [31:0] log;
     int serial;

@@ -155,13 +155,15 @@
     settle();
     for (int w = 0; w < 8; w++) begin
       a = line_of(36, 'h440 + w);
-      diag_check(36, w, clean);
+      // Alternate a read and a drop by core 20, so that each lookup writes the corrected word back
       for (int i = 0; i < 64; i++) begin
+        diag_check(36, w, clean);
         diag_write(36, w, clean ^ (64'd1 << i));
-        op = issue(K_QUERY, 0, a);
+        op = issue(i % 2 == 0 ? K_READ : K_DROP, 20, a);
         wait_op(op);
         expect_bits(op, 1, 0, 0, 0, 0);
       end
+      diag_check(36, w, clean);
       for (int i = 0; i < 4; i++) begin
         diag_write(36, w, clean ^ (64'd1 << (i * 16 + w)) ^ (64'd1 << ((i * 16 + w + 23) % 64)));
         op = issue(K_QUERY, 0, a);
@@ -174,6 +176,25 @@
     end
     settle();
     check_ecc_registers("after every bit position");
+    clear_ecc();
+
+    // Corrected words also decide the victim and its invalidations
+    $display("cycle %0d: single errors in a full set taking new lines", tick);
+    for (int k = 0; k < 72; k++) begin
+      int w;
+      int flip;
+      w = k < 8 ? k : model.next_way(36);
+      flip = k < 8 ? 27 : (k * 7) % 64;
+      diag_check(36, w, clean);
+      diag_write(36, w, clean ^ (64'd1 << flip));
+      op = issue(K_READ, 11 + k % 4, line_of(36, 'h460 + k));
+      single(op);
+      diag_read(36, w, raw);
+      if (raw == (clean ^ (64'd1 << flip)))
+        diag_write(36, w, clean);
+    end
+    settle();
+    check_ecc_registers("after new lines in a set with errors");
     clear_ecc();
 
     // With test_mode high no lookup writes a macro: each way of each half in turn
