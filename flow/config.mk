@@ -1,4 +1,4 @@
-# kilgore_rfo synthesis settings
+# kilgore_rfo ORFS settings
 
 export DESIGN_NAME = kilgore_rfo
 export DESIGN_NICKNAME = kilgore_rfo
@@ -32,12 +32,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # logic at 800 MHz, so adders go through the ABC speed script like the rest.
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
+# Keep the units and collars as modules, so their cells carry the unit's name
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 400
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree and later stages
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -35,7 +35,7 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-.PHONY: flow_force synth floorplan power scan place_global place flow_ci check_floorplan test_check_floorplan early timing_modes
+.PHONY: flow_force synth floorplan power scan place_global place flow_ci check_floorplan test_check_floorplan early timing_modes test_check_modes
 flow_force:
 
 $(FLOW_BUILD)/synth/inputs.sha: flow_force
@@ -81,18 +81,13 @@ test_check_floorplan: $(FLOW_BUILD)/place_global/kilgore_rfo.odb
 early: $(FLOW_BUILD)/place_global/kilgore_rfo.odb
 	signoff run signoff/kilgore_rfo.toml -j $(FLOW_THREADS) --early $<
 
-# Each mode's SDC against the globally placed netlist: every name matches,
-# and check_setup finds nothing
+# Each mode's SDC against the globally placed netlist
 timing_modes: $(FLOW_BUILD)/place_global/kilgore_rfo.odb
-	@set -e; for mode in func bist shift flow; do \
-		log=$(FLOW_BUILD)/place_global/check_$$mode.log; \
-		CONSTRAINTS_DIR=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME) FLOW_MODE=$$mode \
-			openroad -no_init -threads $(FLOW_THREADS) -exit flow/check_mode.tcl > $$log 2>&1 \
-			|| { grep -v "STA-1140" $$log | tail -20; echo "timing_modes: $$mode failed"; exit 1; }; \
-		grep "^check_mode" $$log; \
-		if grep -E "not found|matches nothing|no .* matched" $$log; then \
-			echo "timing_modes: $$mode: a constraint matches nothing"; exit 1; fi; \
-	done
+	FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) sh flow/check_modes.sh constraints
+
+# The mode check must fail on each broken constraint set in tests/cases
+test_check_modes: $(FLOW_BUILD)/place_global/kilgore_rfo.odb
+	FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) sh tests/cases/check_modes/run.sh
 
 # The part of the flow that runs on every landing
-flow_ci: place_global timing_modes check_floorplan test_check_floorplan early
+flow_ci: place_global timing_modes test_check_modes check_floorplan test_check_floorplan early

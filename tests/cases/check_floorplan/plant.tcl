@@ -15,8 +15,20 @@ proc turn {inst orient} {
   set box [$inst getBBox]
   set x [$box xMin]
   set y [$box yMin]
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
   $inst setOrient $orient
   $inst setLocation $x $y
+  $inst setPlacementStatus $status
+}
+
+# Move a macro by dx and dy in database units
+proc shift {inst dx dy} {
+  set box [$inst getBBox]
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}]
+  $inst setPlacementStatus $status
 }
 
 source $::env(CASE_SCRIPT)

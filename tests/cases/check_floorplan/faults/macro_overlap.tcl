@@ -1,5 +1,3 @@
-# Deliberately wrong: replacement macro 1 moved onto its eastern neighbour
+# Deliberately wrong: replacement macro 1 moved 5 um east, onto its neighbour
 # expect: macro_overlap
-set inst [find_macro fakeram7_256x32 {g_half\\?\[1\\?\]}]
-set box [$inst getBBox]
-$inst setLocation [expr {[$box xMin] + 5000}] [$box yMin]
+shift [find_macro fakeram7_256x32 {g_half\\?\[1\\?\]}] 5000 0
