@@ -18,6 +18,9 @@ repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
 
+# Connect the supplies of the cells that repair added
+global_connect
+
 estimate_parasitics -placement
 write_db build/flow/place/kilgore_rfo.odb
 
