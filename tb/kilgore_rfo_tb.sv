@@ -166,6 +166,7 @@ module kilgore_rfo_tb;
   int llc_txn_next;
   bit random_fill;
   bit trace;
+  bit reissue_overtaken;
   bit [23:0] touched[bit [35:0]];
   longint grant_tick[bit [35:0]];
   int grant_open[bit [35:0]];
@@ -424,6 +425,14 @@ module kilgore_rfo_tb;
         inval_tick[m.line] = tick;
         last_inval_line[m.core] = m.line;
         schedule_ack(A_INVAL, m.entry_index, m.core, m.line);
+
+        // A core with its own store miss to the line outstanding acks at once and sends the miss again
+        foreach (outstanding[i])
+          if (outstanding[i].kind == K_STORE && outstanding[i].core == m.core && outstanding[i].line == m.line &&
+              outstanding[i].sent && !outstanding[i].response_seen) begin
+            scheduled[scheduled.size() - 1].due = tick;
+            outstanding[i].overtaken = 1;
+          end
       end
       M_GRANT: begin
         if (!grant_open.exists(m.line))
@@ -459,6 +468,8 @@ module kilgore_rfo_tb;
           op.response_seen = 1;
           op.response_tick = tick;
           check_release_window(op, "response");
+          if (op.kind == K_STORE && op.overtaken && reissue_overtaken)
+            void'(issue(K_STORE, op.core, op.line));
         end
       end
     endcase
@@ -907,6 +918,7 @@ module kilgore_rfo_tb;
     llc_ready_percent = 70;
     random_fill = 1;
     trace = $test$plusargs("trace");
+    reissue_overtaken = 0;
     results_seen = 0;
     last_activity = 0;
     request_credits_returned = 0;

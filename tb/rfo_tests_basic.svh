@@ -49,35 +49,35 @@
     bit [31:0] unused;
     $display("cycle %0d: registers", tick);
     expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, " (ID)");
-    expect_register(REG_CTRL, 32'h1, 32'h1, " (CTRL reset)");
-    expect_register(REG_TIMEOUT, 32'h400, 32'hFFFF, " (TIMEOUT reset)");
-    expect_register(REG_STATUS, 32'h1, 32'hF, " (STATUS)");
-    expect_register(REG_ECC_CORRECTED, 0, 32'hFFFF, " (ECC_CORRECTED reset)");
-    expect_register(REG_ECC_UNCORRECTED, 0, 32'hFFFF, " (ECC_UNCORRECTED reset)");
-    expect_register(REG_ECC_LOG, 0, 32'h8001_0FFF, " (ECC_LOG reset)");
-    expect_register(REG_HINT_DROPS, 0, 32'hFFFF, " (HINT_DROPS reset)");
-    expect_register(REG_GRANTS, 0, 32'hFFFF, " (GRANTS reset)");
-    expect_register(REG_RELEASES, 0, 32'hFFFF, " (RELEASES reset)");
-    expect_register(REG_BIST_RESULT, 0, 32'hF_FFFF, " (BIST_RESULT reset)");
-    expect_register(REG_BIST_CYCLES, 0, 32'hFFFF, " (BIST_CYCLES reset)");
-    expect_register(REG_DIAG_CTRL, 0, 32'h8001_0FFF, " (DIAG_CTRL reset)");
+    expect_register(REG_CTRL, 32'h1, 32'hFFFF_FFFF, " (CTRL reset)");
+    expect_register(REG_TIMEOUT, 32'h400, 32'hFFFF_FFFF, " (TIMEOUT reset)");
+    expect_register(REG_STATUS, 32'h1, 32'hFFFF_FFFF, " (STATUS)");
+    expect_register(REG_ECC_CORRECTED, 0, 32'hFFFF_FFFF, " (ECC_CORRECTED reset)");
+    expect_register(REG_ECC_UNCORRECTED, 0, 32'hFFFF_FFFF, " (ECC_UNCORRECTED reset)");
+    expect_register(REG_ECC_LOG, 0, 32'hFFFF_FFFF, " (ECC_LOG reset)");
+    expect_register(REG_HINT_DROPS, 0, 32'hFFFF_FFFF, " (HINT_DROPS reset)");
+    expect_register(REG_GRANTS, 0, 32'hFFFF_FFFF, " (GRANTS reset)");
+    expect_register(REG_RELEASES, 0, 32'hFFFF_FFFF, " (RELEASES reset)");
+    expect_register(REG_BIST_RESULT, 0, 32'hFFFF_FFFF, " (BIST_RESULT reset)");
+    expect_register(REG_BIST_CYCLES, 0, 32'hFFFF_FFFF, " (BIST_CYCLES reset)");
+    expect_register(REG_DIAG_CTRL, 0, 32'hFFFF_FFFF, " (DIAG_CTRL reset)");
     expect_register(REG_DIAG_DATA_LO, 0, 32'hFFFF_FFFF, " (DIAG_DATA_LO reset)");
     expect_register(REG_DIAG_DATA_HI, 0, 32'hFFFF_FFFF, " (DIAG_DATA_HI reset)");
 
     // Read and write
     ahb_write(REG_CTRL, 0);
-    expect_register(REG_CTRL, 0, 32'h1, " (CTRL cleared)");
+    expect_register(REG_CTRL, 0, 32'hFFFF_FFFF, " (CTRL cleared)");
     ahb_write(REG_CTRL, 1);
-    expect_register(REG_CTRL, 1, 32'h1, " (CTRL set)");
+    expect_register(REG_CTRL, 1, 32'hFFFF_FFFF, " (CTRL set)");
     ahb_write(REG_TIMEOUT, 32'hFFFF_A5A5);
-    expect_register(REG_TIMEOUT, 32'hA5A5, 32'hFFFF, " (TIMEOUT)");
+    expect_register(REG_TIMEOUT, 32'hA5A5, 32'hFFFF_FFFF, " (TIMEOUT)");
     ahb_write(REG_TIMEOUT, 32'h5A5A);
-    expect_register(REG_TIMEOUT, 32'h5A5A, 32'hFFFF, " (TIMEOUT)");
+    expect_register(REG_TIMEOUT, 32'h5A5A, 32'hFFFF_FFFF, " (TIMEOUT)");
     ahb_write(REG_TIMEOUT, 32'h400);
     ahb_write(REG_DIAG_CTRL, 32'h0001_0B5A);
-    expect_register(REG_DIAG_CTRL, 32'h0001_0B5A, 32'h8001_0FFF, " (DIAG_CTRL fields)");
+    expect_register(REG_DIAG_CTRL, 32'h0001_0B5A, 32'hFFFF_FFFF, " (DIAG_CTRL fields)");
     ahb_write(REG_DIAG_CTRL, 32'h0000_04A5);
-    expect_register(REG_DIAG_CTRL, 32'h0000_04A5, 32'h8001_0FFF, " (DIAG_CTRL fields)");
+    expect_register(REG_DIAG_CTRL, 32'h0000_04A5, 32'hFFFF_FFFF, " (DIAG_CTRL fields)");
     ahb_write(REG_DIAG_CTRL, 0);
     ahb_write(REG_DIAG_DATA_LO, 32'hDEAD_BEEF);
     ahb_write(REG_DIAG_DATA_HI, 32'h0123_4567);
@@ -93,10 +93,10 @@
     ahb_write(REG_BIST_RESULT, 32'hF_FFFF);
     ahb_write(REG_BIST_CYCLES, 32'hFFFF);
     expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, " (ID after write)");
-    expect_register(REG_STATUS, 32'h1, 32'hF, " (STATUS after write)");
-    expect_register(REG_ECC_LOG, 0, 32'h8001_0FFF, " (ECC_LOG after write)");
-    expect_register(REG_BIST_RESULT, 0, 32'hF_FFFF, " (BIST_RESULT after write)");
-    expect_register(REG_BIST_CYCLES, 0, 32'hFFFF, " (BIST_CYCLES after write)");
+    expect_register(REG_STATUS, 32'h1, 32'hFFFF_FFFF, " (STATUS after write)");
+    expect_register(REG_ECC_LOG, 0, 32'hFFFF_FFFF, " (ECC_LOG after write)");
+    expect_register(REG_BIST_RESULT, 0, 32'hFFFF_FFFF, " (BIST_RESULT after write)");
+    expect_register(REG_BIST_CYCLES, 0, 32'hFFFF_FFFF, " (BIST_CYCLES after write)");
 
     // Unmapped offsets read zero and ignore writes
     for (bit [31:0] offset = 32'h3C; offset < 32'h100; offset += 4) begin
@@ -110,7 +110,7 @@
     if (value != ID_VALUE)
       fail($sformatf("byte-sized read of ID gives 0x%08h", value));
     ahb_access(1, 32'h1234_5608, 32'h0000_0777, unused, 1);
-    expect_register(REG_TIMEOUT, 32'h777, 32'hFFFF, " (halfword write through high address bits)");
+    expect_register(REG_TIMEOUT, 32'h777, 32'hFFFF_FFFF, " (halfword write through high address bits)");
 
     // No transfer without hsel, with an idle or busy transfer, or while hready is low
     ahb_access(1, REG_TIMEOUT, 32'h0000_0111, unused, 2, 0);
@@ -136,7 +136,7 @@
     ahb_hwrite <= 1'b0;
     ahb_hready <= 1'b1;
     ahb_hwdata <= 32'h444;
-    expect_register(REG_TIMEOUT, 32'h777, 32'hFFFF, " (after writes that are no transfer)");
+    expect_register(REG_TIMEOUT, 32'h777, 32'hFFFF_FFFF, " (after writes that are no transfer)");
     ahb_write(REG_TIMEOUT, 32'h400);
   endtask
 
@@ -160,9 +160,9 @@
     model.clear_counters(1);
     counted_base = '{flits_seen[M_GRANT], flits_seen[M_RELEASE]};
     model.clear_counters(2);
-    expect_register(REG_GRANTS, 0, 32'hFFFF, " (GRANTS after write)");
-    expect_register(REG_RELEASES, 0, 32'hFFFF, " (RELEASES after write)");
-    expect_register(REG_HINT_DROPS, 0, 32'hFFFF, " (HINT_DROPS after write)");
+    expect_register(REG_GRANTS, 0, 32'hFFFF_FFFF, " (GRANTS after write)");
+    expect_register(REG_RELEASES, 0, 32'hFFFF_FFFF, " (RELEASES after write)");
+    expect_register(REG_HINT_DROPS, 0, 32'hFFFF_FFFF, " (HINT_DROPS after write)");
   endtask
 
   // Each row of the operation table, one lookup at a time

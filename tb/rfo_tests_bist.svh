@@ -1,7 +1,11 @@
 // Memory BIST
 
-  // Run the march once; report the bench's count and the registers
-  task automatic run_bist(output longint cycles, output bit [31:0] result, output bit [31:0] counted);
+  // Cycles from the tick that drives bist_start to the tick that sees bist_done
+  localparam int BIST_SPECIFIED = 23556 + 1;
+
+  // Run the march once, restarted part way when asked; report the bench's count and the registers
+  task automatic run_bist(output longint cycles, output bit [31:0] result, output bit [31:0] counted,
+                          input int restart_after = 0);
     bit [31:0] status;
     longint start;
     bist_mode = 1'b1;
@@ -13,9 +17,20 @@
     @(negedge clk);
     bist_start <= 1'b0;
     $display("cycle %0d: BIST started", start);
+    if (restart_after > 0) begin
+      repeat (restart_after - 1)
+        @(negedge clk);
+      if (bist_done)
+        fail("bist_done high early in the run");
+      bist_start <= 1'b1;
+      start = tick;
+      @(negedge clk);
+      bist_start <= 1'b0;
+      $display("cycle %0d: BIST restarted", start);
+    end
     while (bist_done !== 1'b1) begin
       @(negedge clk);
-      if (tick - start > 40000) begin
+      if (tick - start > 30000) begin
         fail("bist_done never rose");
         finish_test();
       end
@@ -35,10 +50,12 @@
       fail("STATUS.BIST_FAIL differs from bist_fail");
     if (bist_fail != (result[19:0] != 0))
       fail("bist_fail does not match BIST_RESULT");
-    if (longint'(counted[15:0]) < cycles - 3 || longint'(counted[15:0]) > cycles + 3)
-      fail($sformatf("BIST_CYCLES reads %0d, the bench counted %0d", counted[15:0], cycles));
-    if (cycles < 23552)
-      fail($sformatf("BIST took %0d cycles, shorter than the 23,552 of the march on two groups", cycles));
+    if (longint'(counted[15:0]) != cycles - 1)
+      fail($sformatf("BIST_CYCLES reads %0d, the bench counted %0d from the cycle that drove bist_start", counted[15:0],
+                     cycles));
+    if (cycles != BIST_SPECIFIED)
+      fail($sformatf("bist_done came %0d cycles after bist_start was driven, the specification gives %0d", cycles,
+                     BIST_SPECIFIED));
     if (cycles > 29999)
       fail($sformatf("BIST took %0d cycles, over the limit of 29,999", cycles));
   endtask
@@ -71,7 +88,8 @@
     check_filter_clear();
   endtask
 
-  // Faults planted in the memory models by plusargs; +bist_expect gives the macros that must fail
+  // Faults planted in the memory models by plusargs; +bist_expect gives the macros that must fail.
+  // The run is restarted part way to check that a new start begins the march again
   task automatic test_bist_faults();
     longint cycles;
     bit [31:0] result;
@@ -81,7 +99,9 @@
       fail("no +bist_expect mask of planted faults");
       return;
     end
-    run_bist(cycles, result, counted);
+
+    // A second start part way through runs the march again from its beginning
+    run_bist(cycles, result, counted, 1500);
     if (result[19:0] != expected[19:0])
       fail($sformatf("BIST_RESULT 0x%05h, the planted faults are in 0x%05h", result[19:0], expected[19:0]));
     if (!bist_fail)

@@ -89,6 +89,7 @@
 
   task automatic test_random();
     start_block();
+    reissue_overtaken = 1;
     make_pool(16, 2);
     write_timeout(40 + $urandom_range(120));
     for (int round = 0; round < 4; round++) begin
@@ -155,6 +156,7 @@
   task automatic test_flow();
     int held_results;
     start_block();
+    reissue_overtaken = 1;
     make_pool(16, 2);
     write_timeout(120);
     ack_delay_max = 6;
@@ -202,6 +204,7 @@
     rfo_op read;
     rfo_op query;
     start_block(2);
+    reissue_overtaken = 1;
     make_pool(16, 2);
     for (int round = 0; round < 3; round++) begin
       int length;
