@@ -35,7 +35,7 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-.PHONY: flow_force synth floorplan power scan place_global place flow_ci check_floorplan test_check_floorplan early timing_modes test_check_modes
+.PHONY: flow_force synth floorplan power scan place_global place flow_ci check_floorplan test_check_floorplan early timing_modes test_check_modes check_placed
 flow_force:
 
 $(FLOW_BUILD)/synth/inputs.sha: flow_force
@@ -72,6 +72,11 @@ $(eval $(call flow_stage,place,place_global,flow/place.tcl flow/report_timing.tc
 check_floorplan: $(FLOW_BUILD)/place_global/kilgore_rfo.odb
 	set -o pipefail; FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl \
 		2>&1 | tee $(FLOW_BUILD)/place_global/check_floorplan.log
+
+# The same on the detailed placement
+check_placed: $(FLOW_BUILD)/place/kilgore_rfo.odb
+	set -o pipefail; CHECK_ODB=$< FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl \
+		2>&1 | tee $(FLOW_BUILD)/place/check_floorplan.log
 
 # The checker must fail on each broken database in tests/cases
 test_check_floorplan: $(FLOW_BUILD)/place_global/kilgore_rfo.odb

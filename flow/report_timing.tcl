@@ -61,3 +61,8 @@ puts $summary [format "hold WNS at fast %.1f ps" [worst_slack -min -corner fast]
 puts $summary [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 close $summary
 puts [exec cat $reports/timing_by_stage.txt]
+
+# Hold the Vt mix to the specification's SLVT share
+if {$slvt > 0.25 * $cells} {
+  utl::error FLW 601 [format "SLVT is %.1f%% of the cells, over 25%%" [expr {100.0 * $slvt / $cells}]]
+}

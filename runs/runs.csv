@@ -4,3 +4,5 @@ place_r02_first_placement,83a6d01,detailed placement,-6.8,-387.5,-3.4,,,43474,,8
 place_r03_no_routability,aa25ee8,detailed placement,0.5,0.0,-2.2,,,43066,,84813,14.7,global placement 1368 s without routability rounds
 place_r04_timing_driven_cost,0cbd768,global placement,-94.6,-9365.8,,,,40175,,,,synthesis buffers removed; global placement 1141 s
 place_r05_plain_placement,0cbd768,detailed placement,-30.1,-6637.4,0.0,,,40175,,72504,16.5,global placement 200 s; detailed placement and repair 2234 s
+place_r06_ci_flow,c6bab37,detailed placement,-3.6,-158.0,-1.1,,,40210,10106,77396,22.6,2572 supply pins of repair cells off their nets
+place_r07_supplies_joined,c6bab37,detailed placement,-3.6,-158.0,-1.1,,,40210,10106,77396,22.6,floorplan check passes on the detailed placement
