@@ -2,7 +2,7 @@
 kilgore_rfo interface
 ==========================
 
-This is what you see at the ports and registers of kilgore_rfo. Every port is synchronous to ``clk`` on its rising edge. The behaviour behind the ports is in the specification (doc/spec.rst).
+This is what you see at the ports and registers of kilgore_rfo. Every port is synchronous to ``clk`` on its rising edge. The behaviour behind the ports is in the document "kilgore_rfo specification".
 
 Ports
 =====

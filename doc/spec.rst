@@ -4,7 +4,7 @@ kilgore_rfo specification
 
 kilgore_rfo is the ownership pre-grant engine and snoop filter of one home slice of a 24-core server CPU. Every lookup from the coherent mesh or from the slice's last-level cache (LLC) pipeline passes through it. It keeps a snoop filter of 8 ways by 512 sets, pre-grants ownership of a line to the core whose store stream hinted at it, and issues the invalidations, grants and releases that this needs. The block is implemented flat in ASAP7 at 800 MHz with twenty SRAM macros, memory BIST and scan, and each of the 24 slices on the die carries one instance.
 
-The ports, flit formats and registers are specified in the interface specification (doc/interface.rst). This document gives the behaviour behind them, the pipeline, the floorplan and the clocking.
+The ports, flit formats and registers are specified in the interface document, "kilgore_rfo interface". This document gives the behaviour behind them, the pipeline, the floorplan and the clocking.
 
 Clocking and reset
 ==================
@@ -347,7 +347,7 @@ A response can be overtaken on the mesh by an invalidation of a later round, bec
 Model checking
 --------------
 
-The protocol and the pipeline are model-checked in Murphi before and beside the RTL (``make model``, outside CI). The protocol model holds the messages between the block, two cores, a snooping agent and the LLC, with one or two lines and two tracker entries. The pipeline model holds stages C1 to C4 cycle by cycle with one set of two ways, its replacement ages, two tracker entries and the payload rows, with only the stalls, bypasses and replays of rules 1 to 6. Both check ownership, data versions, order and deadlock. The models found five cases that the plan's rules missed, and the specification above carries their fixes: the core's rule for a response overtaken by an invalidation, and in rule 1 the lines of internal operations, the ways of new entries and the replay after a free, and in rule 6 the room counted for internal operations. Each is a testbench case. The models' sizes, what they leave out and their last results are in the model's own documentation (model/README.rst).
+The protocol and the pipeline are model-checked in Murphi before and beside the RTL (``make model``, outside CI). The protocol model holds the messages between the block, two cores, a snooping agent and the LLC, with one or two lines and two tracker entries. The pipeline model holds stages C1 to C4 cycle by cycle with one set of two ways, its replacement ages, two tracker entries and the payload rows, with only the stalls, bypasses and replays of rules 1 to 6. Both check ownership, data versions, order and deadlock. The models found five cases that the earlier rules missed, and the specification above carries their fixes: the core's rule for a response overtaken by an invalidation, and in rule 1 the lines of internal operations, the ways of new entries and the replay after a free, and in rule 6 the room counted for internal operations. Each is a testbench case. The models' sizes, what they leave out and their last results are in the models' own document, "Murphi models".
 
 Flow control
 ============
