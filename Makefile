@@ -6,13 +6,15 @@ export TMPDIR := /tmp
 CONFIG := signoff/kilgore_rfo.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help test test-function bench mutants
+.PHONY: help test test-function bench mutants signoff
 
 help:
 	@echo "make test       the CI suite: bench and mutants, flow through global placement, early sign-off, floorplan check"
 	@echo "make bench      the testbench on the RTL, through signoff"
 	@echo "make model      the Murphi models of the protocol and the pipeline"
 	@echo "make place      the flow through detailed placement, with the placed timing report"
+	@echo "make gds        the flow to the routed, filled database and its GDS"
+	@echo "make signoff    the whole flow, then every sign-off check in every mode and the project's own checks"
 
 # The CI suite, which the README names as the test command
 test: test-function flow_ci
@@ -26,6 +28,16 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
+
+# The whole sign-off: every check of the command, then the project's own
+# scripts, each run even when an earlier one misses
+signoff: gds
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/kilgore_rfo || status=1; \
+	$(MAKE) --no-print-directory scan_shift || status=1; \
+	$(MAKE) --no-print-directory four_state || status=1; \
+	$(MAKE) --no-print-directory check_targets || status=1; \
+	exit $$status
 
 include flow/flow.mk
 include model/model.mk

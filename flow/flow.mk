@@ -12,8 +12,11 @@ OPENROAD_STAGE = CONSTRAINTS_DIR=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME) FL
 FLOW_RTL ?= $(if $(wildcard design.json),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 FLOW_RTL_INC = $(if $(wildcard design.json),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json')).get('inc') or []))"))
 
-# Outline in um, width then height; empty derives it from the synthesised area
-FLOORPLAN_OUTLINE ?=
+# Outline in um, width then height, fixed at RTL freeze from the cell area
+# of run cts_r01 (10,942 um2 after scan, the tree and repair, with 12,260 um2
+# of macros) at 54% utilisation and 1.5:1. Set it empty to derive an outline
+# from the synthesised area instead.
+FLOORPLAN_OUTLINE ?= 254.556 169.830
 
 # The platform's list is given again because it overwrites DONT_USE_CELLS.
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
@@ -35,7 +38,7 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-.PHONY: flow_force synth floorplan power scan place_global place flow_ci check_floorplan test_check_floorplan early timing_modes test_check_modes check_placed
+.PHONY: flow_force synth floorplan power scan place_global place cts grt route eco final gds flow_ci check_floorplan test_check_floorplan early timing_modes test_check_modes check_placed
 flow_force:
 
 $(FLOW_BUILD)/synth/inputs.sha: flow_force
@@ -67,6 +70,23 @@ $(eval $(call flow_stage,power,floorplan,flow/power.tcl,kilgore_rfo.odb))
 $(eval $(call flow_stage,scan,power,flow/scan.tcl,kilgore_rfo.odb))
 $(eval $(call flow_stage,place_global,scan,flow/place_global.tcl flow/pins.tcl flow/scan_stitch.tcl,kilgore_rfo.odb))
 $(eval $(call flow_stage,place,place_global,flow/place.tcl flow/report_timing.tcl,kilgore_rfo.odb))
+$(eval $(call flow_stage,cts,place,flow/cts.tcl flow/report_timing.tcl,kilgore_rfo.odb))
+$(eval $(call flow_stage,grt,cts,flow/grt.tcl flow/report_timing.tcl,kilgore_rfo.odb))
+$(eval $(call flow_stage,route,grt,flow/route.tcl,kilgore_rfo.odb))
+$(eval $(call flow_stage,eco,route,flow/eco.tcl flow/report_timing.tcl,kilgore_rfo.odb))
+$(eval $(call flow_stage,final,eco,flow/final.tcl,kilgore_rfo.odb))
+
+# Stream the GDS from the final DEF with the platform's layer map. The
+# flow's KLayout technology finds the LEFs relative to the DEF's folder,
+# so the DEF goes into the flow's results folder first.
+$(FLOW_BUILD)/final/kilgore_rfo.gds: $(FLOW_BUILD)/final/kilgore_rfo.odb
+	set -eo pipefail; mkdir -p $(ORFS_RESULTS) $(ORFS_WORK)/logs/asap7/kilgore_rfo/base; \
+	cp $(FLOW_BUILD)/final/kilgore_rfo.def $(ORFS_RESULTS)/6_final.def; \
+	rm -f $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds; \
+	$(ORFS_MAKE) do-gds 2>&1 | tee $(@D)/gds.log; \
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+gds: $(FLOW_BUILD)/final/kilgore_rfo.gds
 
 # Floorplan and scan targets on the placed design
 check_floorplan: $(FLOW_BUILD)/place_global/kilgore_rfo.odb

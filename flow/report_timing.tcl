@@ -1,6 +1,8 @@
 # kilgore_rfo placed timing by pipeline stage
 
-set reports build/flow/place
+if {![info exists reports]} {
+  set reports build/flow/place
+}
 set block [ord::get_db_block]
 
 # Endpoints and startpoints of each stage, found by query

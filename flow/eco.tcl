@@ -1,0 +1,64 @@
+# kilgore_rfo timing ECO on the routed database
+
+set ::clock_tree_built 1
+set flow_input build/flow/route/kilgore_rfo.odb
+source flow/load.tcl
+set reports build/flow/eco
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Time the routed wires, one extraction read at both corners
+proc extract {spef} {
+  global platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+extract $reports/routed.spef
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+utl::info FLW 901 [format "routed: setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+
+# Repair only what the routed timing misses, then route the touched nets
+if {$setup_before < 0 || $hold_before < 0} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 5 -verbose
+  repair_timing -setup -repair_tns 100 -verbose
+  detailed_placement
+  check_placement -verbose
+  global_connect
+
+  # Take the wires off every net whose driver or loads changed, so the
+  # detailed router routes them again
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 902 "[dict size $touched] nets rerouted"
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+    -droute_end_iter 64 -or_seed 1 -verbose 1
+  extract $reports/eco.spef
+  utl::info FLW 903 [format "after the ECO: setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
+}
+
+write_db build/flow/eco/kilgore_rfo.odb
+source flow/report_timing.tcl
