@@ -483,7 +483,23 @@ Every flop is a scan flop, collar flops included. The eight chains are stitched 
 Floorplan
 =========
 
-The outline is 1.5 times as wide (west to east) as it is tall, and it is fixed at RTL freeze from the cell area at 54% utilisation. The first estimate was 7,000 um2 of cells (50,000 cells) and 12,260 um2 of macros, so (7,000 + 12,260) / 0.54 = 35,670 um2, about 231 by 154 um. The trial floorplan uses an outline computed the same way from the first synthesis, which the run records give.
+The outline is 1.5 times as wide (west to east) as it is tall, and it is fixed at RTL freeze from the cell area at 54% utilisation. The first estimate was 7,000 um2 of cells (50,000 cells) and 12,260 um2 of macros, so (7,000 + 12,260) / 0.54 = 35,670 um2, about 231 by 154 um. The trial floorplan used an outline computed the same way from the first synthesis.
+
+The RTL is frozen, and the outline with it. Run cts_r01 measured 10,942 um2 of cells (taps included) after scan, the clock tree and timing repair, on RTL c6bab37. With the 12,260 um2 of macros at 54% utilisation the core must hold 42,967 um2. With one row (0.27 um) between core and die, a width 1.5 times the height, and both snapped to the row and site grid, the outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width (west to east)
+     - Height
+     - Die area
+     - Core area
+   * - 254.556 um
+     - 169.830 um
+     - 43,231 um2
+     - 43,002 um2
+
+Later RTL changes need a reason from a report, a review or a failing test, and keep this outline.
 
 Two macro rows sit flush with the north and south edges, 42 um tall, with the logic band between them. Each way's two set halves form a facing pair that shares a channel of about 10 um. A fakeram's pins all lie on one vertical edge, with the read data at the bottom, so the north pairs are placed MY and R0 and the south pairs R180 and MX. The pins then face the channel and the read data faces the band. The per-way decode and compare logic sits at the mouth of its channel.
 
