@@ -120,11 +120,39 @@ proc width_of {inst} {
   return [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Place one macro with its lower-left corner at x y
-proc put {inst x y orient} {
+# Tell whether an M4 track runs through every signal pin of a macro. The
+# rows' 0.27 um grid and the M4 pitch of 0.048 um meet only every 2.16 um,
+# so a macro on a row can have its pins between tracks.
+proc on_tracks {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pitch [expr {round(0.048 * $dbu)}]
+  set offset [expr {round(0.012 * $dbu)}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+    set box [$iterm getBBox]
+    set track [expr {int(ceil(([$box yMin] - $offset) / double($pitch)))}]
+    if {$offset + $track * $pitch > [$box yMax]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Place one macro with its lower-left corner at x y, stepping a row at a
+# time (down for step -1, up for 1) until its pins lie on the M4 tracks
+proc put {inst x y orient {step 1}} {
+  global row_height
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set tries 0
+  while {![on_tracks $inst]} {
+    if {[incr tries] > 8} {
+      utl::error FLW 109 "no row puts the pins of [$inst getName] on the M4 tracks"
+    }
+    set y [expr {$y + $step * $row_height}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  }
   $inst setPlacementStatus FIRM
   utl::info FLW 106 [format "%-10s %-6s at %8.3f %8.3f  %s" [[$inst getMaster] getName] $orient $x $y [$inst getName]]
 }
@@ -144,7 +172,7 @@ proc lay_row {items x y {side south}} {
       set drop [expr {$y - $margin - [[$item getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
       set bottom [expr {$margin + floor($drop / $row_height + 1e-6) * $row_height}]
     }
-    put $item $x $bottom $orient
+    put $item $x $bottom $orient [expr {$side eq "north" ? -1 : 1}]
     set x [snap [expr {$x + [width_of $item]}] $site_width]
   }
   return $x

@@ -86,17 +86,29 @@ if {[llength $macros] != 20} {
 set illegal {}
 set site_width [expr {round(0.054 * $dbu)}]
 set row_height [expr {round(0.270 * $dbu)}]
+set m4_pitch [expr {round(0.048 * $dbu)}]
+set m4_offset [expr {round(0.012 * $dbu)}]
 foreach inst $macros {
   set box [$inst getBBox]
   set name [$inst getName]
   set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
   set on_grid [expr {([$box xMin] - [$core xMin]) % $site_width == 0 && ([$box yMin] - [$core yMin]) % $row_height == 0}]
   set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
-  if {!$inside || !$on_grid || !$fixed} {
-    lappend illegal "$name: inside the core $inside, on the site grid $on_grid, fixed $fixed"
+  set on_tracks 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+    set pin [$iterm getBBox]
+    set track [expr {int(ceil(([$pin yMin] - $m4_offset) / double($m4_pitch)))}]
+    if {$m4_offset + $track * $m4_pitch > [$pin yMax]} {
+      set on_tracks 0
+      break
+    }
+  }
+  if {!$inside || !$on_grid || !$fixed || !$on_tracks} {
+    lappend illegal "$name: inside the core $inside, on the site grid $on_grid, fixed $fixed, pins on M4 tracks $on_tracks"
   }
 }
-result macro_legal [expr {[llength $illegal] == 0}] [expr {[llength $illegal] ? [join $illegal "; "] : "every macro fixed, inside the core and on the site grid"}]
+result macro_legal [expr {[llength $illegal] == 0}] [expr {[llength $illegal] ? [join $illegal "; "] : "every macro fixed, inside the core, on the site grid and with its pins on the M4 tracks"}]
 set overlaps 0
 for {set i 0} {$i < [llength $macros]} {incr i} {
   set a [[lindex $macros $i] getBBox]
