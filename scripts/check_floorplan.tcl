@@ -137,7 +137,10 @@ proc read_data_edge {inst} {
   return [expr {([$pin yMin] + [$pin yMax]) / 2 < ([$box yMin] + [$box yMax]) / 2 ? "south" : "north"}]
 }
 
-# Rows: flush with the core edges, in the planned order and orientation
+# Rows: flush with the core edges, in the planned order and orientation.
+# Flush allows the 2.16 um after which rows and M4 tracks line up again,
+# since a macro may step that far to put its pins on the tracks.
+set track_row_period [expr {round(2.16 * $dbu)}]
 set north_row [list $hint_queue R0 west [dict get $ways 0 0] MY east [dict get $ways 0 1] R0 west \
   [dict get $ways 1 0] MY east [dict get $ways 1 1] R0 west [dict get $replacement 0] R0 west \
   [dict get $ways 2 0] MY east [dict get $ways 2 1] R0 west [dict get $ways 3 0] MY east [dict get $ways 3 1] R0 west]
@@ -153,8 +156,8 @@ foreach {row items band_side} [list north $north_row south south $south_row nort
     if {[$inst getOrient] ne $orient} { lappend problems "$name is [$inst getOrient], not $orient" }
     if {[pin_edge $inst] ne $edge} { lappend problems "$name has its pins on the [pin_edge $inst] edge" }
     if {[read_data_edge $inst] ne $band_side} { lappend problems "$name has its read data on the [read_data_edge $inst] side" }
-    if {$row eq "north" && [$core yMax] - [$box yMax] >= $row_height} { lappend problems "$name is not flush with the north edge" }
-    if {$row eq "south" && [$box yMin] != [$core yMin]} { lappend problems "$name is not flush with the south edge" }
+    if {$row eq "north" && [$core yMax] - [$box yMax] >= $track_row_period} { lappend problems "$name is not flush with the north edge" }
+    if {$row eq "south" && [$box yMin] - [$core yMin] >= $track_row_period} { lappend problems "$name is not flush with the south edge" }
     if {$previous ne "" && [$box xMin] < [[$previous getBBox] xMax]} { lappend problems "$name is not east of [$previous getName]" }
     set previous $inst
   }
