@@ -99,13 +99,21 @@ if {[info exists ::env(CHECK_CORNER)]} {
     return [expr {($late + $early) / 2.0}]
   }
 
-  # Sort the clock pins into registers and macros
+  # Sort the clock pins into registers and macros. The timer takes only
+  # the read clock of the hint queue's macro as a register clock, so every
+  # macro pin named as a clock is taken here, its write clock too.
   set registers {}
   set macros {}
+  set macro_instances {}
   foreach pin [sta::all_registers -clock_pins] {
     set instance [get_full_name [$pin instance]]
     if {[[[$pin instance] cell] name] in $macro_cells} {
-      dict set macros $instance $pin
+      dict set macro_instances $instance 1
+      foreach macro_pin [get_pins -of_objects [$pin instance]] {
+        if {[string match *clk [$macro_pin port_name]]} {
+          dict set macros [get_full_name $macro_pin] $macro_pin
+        }
+      }
     } else {
       dict set registers $instance $pin
     }
@@ -155,16 +163,16 @@ if {[info exists ::env(CHECK_CORNER)]} {
     }
     puts $table "$kind\t[get_full_name $pin]\t[format %.2f $delay]"
   }
-  dict for {instance pin} $macros {
+  dict for {name pin} $macros {
     set delay [latency $pin]
     if {$delay eq ""} continue
-    lappend macro_delays [list $instance $delay]
-    puts $table "macro\t[get_full_name $pin]\t[format %.2f $delay]"
+    lappend macro_delays [list $name $delay]
+    puts $table "macro\t$name\t[format %.2f $delay]"
   }
   close $table
 
-  result clocked_$corner [expr {[llength $unclocked] == 0 && [llength $register_delays] && [llength $port_delays] && [dict size $macros] == 20}] \
-    "[llength $register_delays] registers, [llength $port_delays] of them port registers, and [llength $macro_delays] of [dict size $macros] macros with a clock arrival, [llength $unclocked] clock pins without one[expr {[llength $unclocked] ? ": [join [lrange $unclocked 0 4] {, }]" : ""}]"
+  result clocked_$corner [expr {[llength $unclocked] == 0 && [llength $register_delays] && [llength $port_delays] && [dict size $macro_instances] == 20}] \
+    "[llength $register_delays] registers, [llength $port_delays] of them port registers, and [llength $macro_delays] clock pins of [dict size $macro_instances] macros with a clock arrival, [llength $unclocked] clock pins without one[expr {[llength $unclocked] ? ": [join [lrange $unclocked 0 4] {, }]" : ""}]"
   if {![llength $register_delays] || ![llength $port_delays] || ![llength $macro_delays]} {
     puts "check_targets: FAIL $corner: no clock figures to judge"
     exit 1

@@ -1,8 +1,8 @@
 #!/bin/sh
 # Plant each deliberate fault in a copy of the design and expect the target
-# check to fail the check that the case names, which the good design passes.
-# The clock figures take two timing sessions and no case touches them, so
-# they are left out here.
+# check to fail the check that the case names. A case without clock figures
+# leaves out the two timing sessions, and the good design must pass its
+# check. A case with them must name its planted instance in the failure.
 set -u
 good=${CHECK_TARGETS_BASE:-build/flow/final/kilgore_rfo.odb}
 work=${CHECK_TARGETS_TESTS:-build/checks/tests/check_targets}
@@ -17,8 +17,11 @@ CHECK_ODB=$good CHECK_OUT=$work/good CHECK_CLOCK=0 \
 for case in tests/cases/check_targets/faults/*.tcl; do
   name=$(basename $case .tcl)
   expect=$(sed -n 's/^# expect: //p' $case)
+  naming=$(sed -n 's/^# naming: //p' $case)
   bad=$work/$name.odb
-  if ! grep -q "^check_targets: PASS $expect:" $work/good.log; then
+  clock=0
+  [ -n "$naming" ] && clock=1
+  if [ $clock = 0 ] && ! grep -q "^check_targets: PASS $expect:" $work/good.log; then
     echo "check_targets test: FAIL $name: the good design does not pass $expect (see $work/good.log)"
     failed=$((failed + 1))
     continue
@@ -29,13 +32,14 @@ for case in tests/cases/check_targets/faults/*.tcl; do
     failed=$((failed + 1))
     continue
   fi
-  CHECK_ODB=$bad CHECK_OUT=$work/$name CHECK_CLOCK=0 \
+  CHECK_ODB=$bad CHECK_OUT=$work/$name CHECK_CLOCK=$clock \
     openroad -no_init -threads $threads -exit scripts/check_targets.tcl > $work/$name.log 2>&1
-  if grep -q "^check_targets: FAIL $expect:" $work/$name.log; then
-    echo "check_targets test: $name fails $expect as it should: $(sed -n "s/^check_targets: FAIL $expect: //p" $work/$name.log)"
+  line=$(grep "^check_targets: FAIL $expect:" $work/$name.log)
+  if [ -n "$line" ] && { [ -z "$naming" ] || echo "$line" | grep -qF "$naming"; }; then
+    echo "check_targets test: $name fails $expect as it should: ${line#*$expect: }"
     passed=$((passed + 1))
   else
-    echo "check_targets test: FAIL $name: no FAIL $expect line (see $work/$name.log)"
+    echo "check_targets test: FAIL $name: no FAIL $expect line${naming:+ naming $naming} (see $work/$name.log)"
     failed=$((failed + 1))
   fi
 done
