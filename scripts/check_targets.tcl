@@ -318,9 +318,14 @@ if {!$measure_clock} {
   puts "check_targets: no sign-off SPEF of this layout, extracting $routed routed nets with rcx_patterns.rules"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  file delete $out/extracted.spef
   write_spef $out/extracted.spef
-  dict set spefs slow $out/extracted.spef
-  dict set spefs fast $out/extracted.spef
+  if {[file exists $out/extracted.spef] && [file size $out/extracted.spef] > 0} {
+    dict set spefs slow $out/extracted.spef
+    dict set spefs fast $out/extracted.spef
+  } else {
+    result parasitics 0 "the extraction wrote no SPEF"
+  }
 }
 
 # Clock figures, each corner in a session of its own
