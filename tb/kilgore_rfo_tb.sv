@@ -97,6 +97,7 @@ module kilgore_rfo_tb;
   localparam bit [31:0] ID_VALUE = 32'h52464F01;
 
   localparam int SWEEP_CYCLES = 512;
+  localparam int LLC_SLOTS = 8;
 
   // A hint acts within this many cycles of its credit return at the pins
   localparam int HINT_SLACK = 8;
@@ -157,6 +158,17 @@ module kilgore_rfo_tb;
   int llc_free_ticks;
   longint last_activity;
   longint result_ticks[$];
+
+  // Unmodelled stream of LLC queries and hints, for the counter saturation run
+  int quick_queries;
+  int quick_hints;
+  int quick_hints_out;
+  longint quick_sent;
+  longint quick_seen;
+  longint quick_hints_sent;
+  bit [35:0] quick_line;
+  bit [35:0] quick_hint_line;
+  bit [63:0] quick_result;
 
   // Lookups in flight and invariant monitors
   rfo_op outstanding[$];
@@ -257,6 +269,11 @@ module kilgore_rfo_tb;
     llc_taken = 0;
     llc_answered = 0;
     llc_free_ticks = 0;
+    quick_queries = 0;
+    quick_hints = 0;
+    quick_hints_out = 0;
+    quick_sent = 0;
+    quick_seen = 0;
     counted_base = '{flits_seen[M_GRANT], flits_seen[M_RELEASE]};
     model.reset();
   endfunction
@@ -480,6 +497,17 @@ module kilgore_rfo_tb;
   function automatic void take_result(bit [63:0] data);
     rfo_message m;
     rfo_op op;
+    if (quick_seen < quick_sent) begin
+      bit [63:0] expected;
+      expected = quick_result;
+      expected[15:8] = 8'(quick_seen);
+      if (data != expected)
+        fail($sformatf("LLC result 0x%016h in the query stream, expected 0x%016h", data, expected));
+      quick_seen++;
+      llc_answered++;
+      last_activity = tick;
+      return;
+    end
     m = rfo_message::from_result(data);
     if (trace)
       $display("cycle %0d: LLC %s", tick, m.text());
@@ -582,7 +610,9 @@ module kilgore_rfo_tb;
         if (c == 2) begin
           hint_credit_pulses++;
           if (hint_credit_pulses > credit_limit[2]) begin
-            if (hint_fifo.size() == 0)
+            if (quick_hints_out > 0)
+              quick_hints_out--;
+            else if (hint_fifo.size() == 0)
               fail("hint credit returned with no hint in the queue");
             else
               hint_fifo.pop_front().deadline = tick + HINT_SLACK;
@@ -595,7 +625,21 @@ module kilgore_rfo_tb;
 
   // The head request transfers at the coming edge when llc_req_ready is high
   function automatic void step_llc_request();
-    if (llc_queue.size() > 0) begin
+    if (quick_queries > 0) begin
+      bit [63:0] data;
+      data = '0;
+      data[14:7] = 8'(quick_sent);
+      data[50:15] = quick_line;
+      llc_req_valid <= 1'b1;
+      llc_req_data <= data;
+      if (llc_req_ready) begin
+        quick_queries--;
+        quick_sent++;
+        llc_taken++;
+        last_activity = tick;
+      end
+    end
+    else if (llc_queue.size() > 0) begin
       llc_req_valid <= 1'b1;
       llc_req_data <= llc_data(llc_queue[0]);
       if (llc_req_ready) begin
@@ -632,13 +676,14 @@ module kilgore_rfo_tb;
     if (llc_res_valid && ready)
       take_result(llc_res_data);
 
-    // A skid buffer with at most one request in it has a free slot
-    if (llc_taken - llc_answered <= 1)
+    // The request buffer has 8 slots, and a slot is freed no later than its result leaves
+    if (llc_taken - llc_answered < LLC_SLOTS)
       llc_free_ticks++;
     else
       llc_free_ticks = 0;
     if (llc_free_ticks > 3 && !llc_req_ready)
-      fail("llc_req_ready low while the skid buffer has a free slot");
+      fail($sformatf("llc_req_ready low with %0d LLC requests in the block, the request buffer holds %0d",
+                     llc_taken - llc_answered, LLC_SLOTS));
 
     step_llc_request();
 
@@ -691,6 +736,21 @@ module kilgore_rfo_tb;
         waiting_hints.push_back(item.op);
       end
       model.lookup(item.op);
+    end
+    else if (quick_hints > 0 && credits[2] > 0) begin
+      bit [127:0] flit;
+      flit = '0;
+      flit[1:0] = 2'd2;
+      flit[10:6] = 5'(quick_hints_sent % 24);
+      flit[18:11] = 8'(quick_hints_sent);
+      flit[54:19] = quick_hint_line;
+      credits[2]--;
+      quick_hints--;
+      quick_hints_out++;
+      quick_hints_sent++;
+      mesh_in_valid <= 1'b1;
+      mesh_in_flit <= flit;
+      last_activity = tick;
     end
 
     take_credits();
@@ -805,6 +865,8 @@ module kilgore_rfo_tb;
           return 0;
     if (lookup_queue.size() > 0 || ack_queue.size() > 0 || llc_queue.size() > 0)
       return 0;
+    if (quick_queries > 0 || quick_hints > 0 || quick_seen < quick_sent || quick_hints_out > 0)
+      return 0;
     foreach (scheduled[i])
       if (!ack_held(scheduled[i]))
         return 0;
@@ -856,6 +918,21 @@ module kilgore_rfo_tb;
       end
   endtask
 
+  // Wait until nothing is in flight, without the quiet period of settle
+  task automatic wait_idle(int limit = 3000);
+    longint start;
+    start = tick;
+    while (!bench_idle()) begin
+      @(posedge clk);
+      if (tick - start > limit) begin
+        fail("the block did not drain");
+        report_outstanding();
+        finish_test();
+      end
+    end
+    wait_cycles(8);
+  endtask
+
   // Drain, then hold the model to an idle block
   task automatic settle(int limit = 6000);
     wait_quiet(limit);
@@ -892,9 +969,9 @@ module kilgore_rfo_tb;
 
   // Watchdog
   initial begin
-    watchdog_cycles = 40000;
-    void'($value$plusargs("watchdog=%d", watchdog_cycles));
     #1;
+    watchdog_cycles = test_name == "ecc" ? 250000 : 40000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
     repeat (watchdog_cycles)
       @(posedge clk);
     $display("ERROR watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles);

@@ -142,6 +142,16 @@ class rfo_ref_model;
       m.states[i].word[way] = raw;
   endfunction
 
+  // Every remaining state of an idle set holds the same filter words
+  function bit words_agreed(int set_index);
+    rfo_set_model m;
+    m = domain(set_index);
+    foreach (m.states[i])
+      if (m.states[i].word != m.states[0].word)
+        return 0;
+    return 1;
+  endfunction
+
   function bit [63:0] diag_word(int set_index, int way);
     return domain(set_index).states[0].word[way];
   endfunction

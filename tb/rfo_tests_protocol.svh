@@ -35,6 +35,32 @@
     end
   endtask
 
+  // Raw filter words of one idle set against the model
+  task automatic check_set_words(int set_index, string when);
+    bit [63:0] raw;
+    if (!model.words_agreed(set_index)) begin
+      $display("cycle %0d: set %0d %s not compared, the model still allows more than one content", tick, set_index,
+               when);
+      return;
+    end
+    for (int w = 0; w < 8; w++) begin
+      diag_read(set_index, w, raw);
+      if (raw != model.diag_word(set_index, w))
+        fail($sformatf("set %0d way %0d holds 0x%016h %s, model 0x%016h", set_index, w, raw, when,
+                       model.diag_word(set_index, w)));
+    end
+  endtask
+
+  // Hand an ack that a core holds back to the ingress in a given cycle
+  function automatic void send_held_ack(int opcode, int core, longint when);
+    foreach (scheduled[i])
+      if (scheduled[i].opcode == opcode && scheduled[i].core == core) begin
+        scheduled[i].due = when;
+        return;
+      end
+    fail($sformatf("no %s from core %0d is held back", ack_name(opcode), core));
+  endfunction
+
   task automatic test_hints();
     rfo_op hint;
     rfo_op store;
@@ -57,6 +83,7 @@
     op = issue(K_QUERY, 0, line);
     single(op);
     expect_bits(op, 1, 1, 1, 0, 0);
+    check_set_words(3, "after a claim");
 
     // Hint from the only sharer
     line = line_of(4, 'h11);
@@ -77,6 +104,7 @@
     store = issue(K_STORE, 3, line);
     single(store);
     expect_bits(store, 0, 0, 0, 0, 1);
+    check_set_words(260, "after a claim of a counted round");
 
     // Dropped hints: owner, line with an entry, HINT_EN clear
     $display("cycle %0d: dropped hints", tick);
@@ -138,6 +166,7 @@
     op = issue(K_QUERY, 0, line);
     single(op);
     expect_bits(op, 1, 0, 0, 0, 0);
+    check_set_words(6, "after a release by the timer");
     write_timeout(0);
     line = line_of(7, 'h16);
     hint = issue(K_HINT, 10, line);
@@ -229,6 +258,7 @@
       single(op);
       if (op.result_tick <= release_ack_tick[line])
         fail($sformatf("%s completed before the release ack", op.text()));
+      check_set_words(20 + k, $sformatf("after a %s released a grant", kind_name(kinds[k])));
     end
 
     // Several competitors at once
@@ -373,7 +403,129 @@
     for (int i = 0; i < 4; i++)
       void'(issue(K_STORE, 12 + i, ops[i].line));
     settle();
+    freeing_ack_sweep();
+    llc_buffer_full();
     check_counters("after the races");
+  endtask
+
+  // A hint that reaches DC in the cycle after an internal operation has acted on its line is replayed, and
+  // so dropped. A release ack and a grant ack that free the entry both act on the line, so a hint sent at a
+  // given distance from either ack must meet the same fate.
+  task automatic freeing_ack_sweep();
+    bit acted_release[int];
+    bit acted_grant[int];
+    rfo_op hint;
+    rfo_op other;
+    rfo_op op;
+    bit [35:0] line;
+    longint sent;
+    longint ack_tick;
+    int index;
+    int offset;
+    int first_release;
+    int first_grant;
+    write_timeout(30);
+    for (int scenario = 0; scenario < 2; scenario++) begin
+      $display("cycle %0d: hints around the %s that frees their line's entry", tick,
+               scenario == 0 ? "release ack" : "grant ack");
+      for (int delay = -7; delay <= 4; delay++) begin
+        line = line_of(160 + scenario * 16 + delay + 7, 'hA60);
+        if (scenario == 0) begin
+          // Granted, acked, then released by the timer; the release ack waits
+          hold_release[3] = 1;
+          hint = issue(K_HINT, 3, line);
+          wait_granted(hint);
+          wait_release(line);
+        end
+        else begin
+          // Claimed while the grant ack waits, so the entry closes
+          hold_grant[3] = 1;
+          hint = issue(K_HINT, 3, line);
+          wait_granted(hint);
+          op = issue(K_STORE, 3, line);
+          wait_op(op);
+        end
+        wait_cycles(20);
+        index = entry_of_line(line);
+        sent = tick + 4;
+        send_held_ack(scenario == 0 ? A_RELEASE : A_GRANT, 3, sent);
+        hold_release[3] = 0;
+        hold_grant[3] = 0;
+        other = issue(K_HINT, 5, line, sent + delay);
+        while (tick <= sent || !other.sent)
+          @(posedge clk);
+        ack_tick = last_ack_tick[index];
+        wait_op(other);
+        settle();
+        offset = int'(other.arrival - ack_tick);
+        if (scenario == 0)
+          acted_release[offset] = other.granted;
+        else
+          acted_grant[offset] = other.granted;
+      end
+    end
+
+    // Both acks leave the same window, and a hint sent later than one that acted also acts
+    first_release = first_acting(acted_release);
+    first_grant = first_acting(acted_grant);
+    $display("cycle %0d: hints act from %0d cycles after a release ack and from %0d after a grant ack", tick,
+             first_release, first_grant);
+    foreach (acted_release[d])
+      if (acted_grant.exists(d) && acted_release[d] != acted_grant[d])
+        fail($sformatf("a hint sent %0d cycles after the ack that freed its line's entry %s after a release ack, %s after a grant ack",
+                       d, acted_release[d] ? "acted" : "was dropped", acted_grant[d] ? "acted" : "was dropped"));
+    foreach (acted_release[d])
+      if (d > first_release && !acted_release[d])
+        fail($sformatf("a hint %0d cycles after a release ack was dropped, one sent earlier acted", d));
+    foreach (acted_grant[d])
+      if (d > first_grant && !acted_grant[d])
+        fail($sformatf("a hint %0d cycles after a grant ack was dropped, one sent earlier acted", d));
+    if (first_release <= -7 || first_release >= 4 || first_grant <= -7 || first_grant >= 4)
+      $display("cycle %0d: the sweep of hint distances does not span the replay window", tick);
+    write_timeout(3000);
+  endtask
+
+  function automatic int first_acting(bit acted[int]);
+    int first;
+    first = 1000;
+    foreach (acted[d])
+      if (acted[d] && d < first)
+        first = d;
+    return first;
+  endfunction
+
+  // The LLC request buffer takes eight requests while they wait on granted lines, and no ninth
+  task automatic llc_buffer_full();
+    rfo_op hint;
+    rfo_op ops[$];
+    rfo_op extra;
+    $display("cycle %0d: eight LLC requests parked on granted lines", tick);
+    for (int i = 0; i < LLC_SLOTS; i++) begin
+      hint = issue(K_HINT, 1, line_of(190 + i, 'hB10));
+      wait_granted(hint);
+    end
+    hold_release[1] = 1;
+    for (int i = 0; i < LLC_SLOTS; i++) begin
+      ops.push_back(issue(i % 2 == 0 ? K_QUERY : K_DROP, 4 + i, line_of(190 + i, 'hB10)));
+      wait_cycles(8);
+    end
+    extra = issue(K_QUERY, 0, line_of(198, 'hB11));
+    wait_cycles(30);
+    foreach (ops[i])
+      if (!ops[i].sent)
+        fail($sformatf("LLC request %0d of %0d was not taken", i + 1, LLC_SLOTS));
+    if (extra.sent)
+      fail("a ninth LLC request was taken while eight waited in the request buffer");
+    if (llc_req_ready)
+      fail("llc_req_ready high while eight LLC requests wait in the request buffer");
+    foreach (ops[i])
+      if (ops[i].result_seen)
+        fail($sformatf("%s completed before the release ack", ops[i].text()));
+    hold_release[1] = 0;
+    foreach (ops[i])
+      wait_op(ops[i]);
+    wait_op(extra);
+    settle();
   endtask
 
   task automatic test_capacity();
@@ -500,7 +652,137 @@
     if (stores[0].result_tick <= last_ack_tick[int'(entry_of_line(line_of(402, 'hD00)))])
       fail("the store miss to the victim line completed before the victim round");
     settle();
+
+    // Claim the grant still held from the full set, so the tracker starts empty
+    void'(issue(K_STORE, 23, line_of(401, 'hB09)));
+    settle();
+    tracker_full();
+    grant_timers(entries);
     check_counters("after the capacity runs");
+  endtask
+
+  // With every entry held, lookups that need an entry or a way park until one is freed
+  task automatic tracker_full();
+    rfo_op hints[$];
+    rfo_op stores[$];
+    rfo_op parked[$];
+    rfo_op hint;
+    rfo_op op;
+    int allowed;
+    $display("cycle %0d: lookups on a full tracker", tick);
+    write_timeout(16'hFFFF);
+    share(line_of(440, 'hE00), '{2});
+    share(line_of(441, 'hE01), '{2});
+    for (int i = 0; i < 8; i++)
+      share(line_of(442, 'hE10 + i), '{3});
+    for (int i = 0; i < 4; i++)
+      share(line_of(443 + i, 'hE20), '{20});
+    settle();
+
+    // Eight granted hints hold every way of one set, and a hint for another line of it finds no way
+    for (int i = 0; i < 8; i++) begin
+      hints.push_back(issue(K_HINT, i, line_of(447, 'hE30 + i)));
+      wait_granted(hints[i]);
+    end
+    hint = issue(K_HINT, 8, line_of(447, 'hE38));
+    wait_op(hint);
+    settle();
+    if (hint.granted)
+      fail("a hint was granted in a set whose every way an entry holds");
+
+    // Hints take the rest of their entries, and demand rounds the last four
+    allowed = model.ctx.tracker_entries - 4;
+    for (int i = 8; i < allowed; i++) begin
+      hints.push_back(issue(K_HINT, i, line_of(448 + i, 'hE40)));
+      wait_granted(hints[i]);
+    end
+    hold_inval[20] = 1;
+    for (int i = 0; i < 4; i++) begin
+      stores.push_back(issue(K_STORE, 19, line_of(443 + i, 'hE20)));
+      wait_cycles(10);
+    end
+
+    // Lookups that need an entry or a way
+    parked.push_back(issue(K_SNOOP, 28, line_of(440, 'hE00)));
+    parked.push_back(issue(K_EVICT, 0, line_of(441, 'hE01)));
+    parked.push_back(issue(K_READ, 4, line_of(442, 'hE18)));
+    parked.push_back(issue(K_STORE, 5, line_of(447, 'hE40)));
+    wait_cycles(60);
+    foreach (parked[i])
+      if (parked[i].result_seen)
+        fail($sformatf("%s completed with every tracker entry held", parked[i].text()));
+
+    // Claims free the hint entries one at a time, and the parked lookups then complete
+    for (int i = hints.size() - 1; i >= 0; i--) begin
+      op = issue(K_STORE, hints[i].core, hints[i].line);
+      wait_op(op);
+    end
+    foreach (parked[i])
+      wait_op(parked[i]);
+    hold_inval[20] = 0;
+    foreach (stores[i])
+      wait_op(stores[i]);
+    settle();
+  endtask
+
+  // Every entry's grant timer: the release comes TIMEOUT cycles after the grant, and not sooner
+  task automatic grant_timers(int entries);
+    localparam int TIMER = 'h0FFF;
+    localparam int LATE = 1024;
+    bit [63:0] covered;
+    longint start;
+    write_timeout(TIMER);
+    covered = '0;
+    for (int pass = 0; pass < 2; pass++) begin
+      rfo_op hints[$];
+      rfo_op stores[$];
+      bit waiting;
+      $display("cycle %0d: grant timers, pass %0d, TIMEOUT 0x%0h", tick, pass, TIMER);
+
+      // In the second pass demand rounds hold four entries, so the hints take the others
+      if (pass == 1) begin
+        for (int i = 0; i < 4; i++)
+          share(line_of(470 + i, 'hF00), '{20});
+        settle();
+        hold_inval[20] = 1;
+        for (int i = 0; i < 4; i++) begin
+          stores.push_back(issue(K_STORE, 19, line_of(470 + i, 'hF00)));
+          wait_cycles(10);
+        end
+      end
+      for (int i = 0; i < entries - 4; i++)
+        hints.push_back(issue(K_HINT, i, line_of(474 + i, 'hF10 + pass)));
+      foreach (hints[i]) begin
+        wait_granted(hints[i], 600);
+        covered[entry_of_line(hints[i].line)] = 1'b1;
+      end
+
+      // Wait for every release, then hold each to its window
+      start = tick;
+      waiting = 1;
+      while (waiting) begin
+        @(posedge clk);
+        waiting = 0;
+        foreach (hints[i])
+          if (!release_tick.exists(hints[i].line) || release_tick[hints[i].line] < grant_tick[hints[i].line])
+            waiting = 1;
+        if (tick - start > TIMER + LATE + 200) begin
+          fail("a grant was never released by its timer");
+          report_outstanding();
+          finish_test();
+        end
+      end
+      foreach (hints[i]) begin
+        longint held;
+        held = release_tick[hints[i].line] - grant_tick[hints[i].line];
+        if (held < TIMER || held > TIMER + LATE)
+          fail($sformatf("entry %0d released its grant %0d cycles after it was sent, TIMEOUT is %0d",
+                         entry_of_line(hints[i].line), held, TIMER));
+      end
+      hold_inval[20] = 0;
+      settle();
+    end
+    $display("cycle %0d: grant timers checked on %0d of %0d entries", tick, $countones(covered), entries);
   endtask
 
   // Entry index of the last invalidation seen for a line
