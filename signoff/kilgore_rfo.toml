@@ -51,3 +51,9 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched into eight chains after placement"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "rfo_ecc_pkg"
+text = ["position_table();", "for (int position = 3; position < 64; position++) begin", "if ((position & (position - 1)) != 0) begin"]
+reason = "position_table only computes the constant POSITIONS during elaboration, so no input or simulated cycle runs it"
