@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: help test test-function bench mutants signoff
 
 help:
-	@echo "make test       the CI suite: bench and mutants, flow through global placement, early sign-off, floorplan check"
+	@echo "make test       the CI suite: bench, coverage and mutants, flow through global placement, early sign-off, floorplan check"
 	@echo "make bench      the testbench on the RTL, through signoff"
 	@echo "make model      the Murphi models of the protocol and the pipeline"
 	@echo "make place      the flow through detailed placement, with the placed timing report"
@@ -21,7 +21,7 @@ test: test-function flow_ci
 
 # Function checks on the RTL
 test-function:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
