@@ -133,14 +133,14 @@ if {[info exists ::env(CHECK_CORNER)]} {
       foreach pin [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled] {
         set instance [get_full_name [$pin instance]]
         if {[dict exists $registers $instance] && [get_property $pin lib_pin_name] eq "D"} {
-          dict set port_registers $instance 1
+          dict lappend port_registers $instance $name
         }
       }
     } else {
       foreach pin [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled] {
         set instance [get_full_name [$pin instance]]
         if {[dict exists $registers $instance]} {
-          dict set port_registers $instance 1
+          dict lappend port_registers $instance $name
         }
       }
     }
@@ -158,7 +158,7 @@ if {[info exists ::env(CHECK_CORNER)]} {
     lappend register_delays $delay
     set kind register
     if {[dict exists $port_registers $instance]} {
-      lappend port_delays [list $instance $delay]
+      lappend port_delays [list "$instance ([join [lsort -unique [dict get $port_registers $instance]] {, }])" $delay]
       set kind port_register
     }
     puts $table "$kind\t[get_full_name $pin]\t[format %.2f $delay]"
