@@ -315,6 +315,8 @@
     int expected;
     int counts[3];
     longint accepted;
+    longint hints_sent;
+    int hints_queued;
     bit [31:0] address[3];
     string name[3];
     address = '{REG_ECC_CORRECTED, REG_ECC_UNCORRECTED, REG_HINT_DROPS};
@@ -375,22 +377,26 @@
     quick_hints = 600;
     wait_cycles(300);
     ahb_write(REG_ECC_CORRECTED, 0);
-    ahb_write(REG_HINT_DROPS, 0);
     accepted = quick_sent;
+    ahb_write(REG_HINT_DROPS, 0);
+    hints_sent = quick_hints_sent;
+    hints_queued = quick_hints_out;
     while (quick_queries > 0 || quick_hints > 0)
       @(posedge clk);
     wait_quiet();
     accepted = quick_sent - accepted;
+    hints_sent = quick_hints_sent - hints_sent;
     ahb_read(REG_ECC_CORRECTED, value);
-    if (value > accepted + 16)
+    if (value < accepted || value > accepted + 16)
       fail($sformatf("ECC_CORRECTED reads %0d after a clearing write, %0d queries came after the write", value,
                      accepted));
     ahb_read(REG_ECC_UNCORRECTED, value);
     if (value != 32'hFFFF)
       fail($sformatf("ECC_UNCORRECTED reads 0x%08h after the other counter was cleared, expected 0xFFFF", value));
     ahb_read(REG_HINT_DROPS, value);
-    if (value > accepted + 16)
-      fail($sformatf("HINT_DROPS reads %0d after a clearing write during a stream of dropped hints", value));
+    if (value < hints_sent || value > hints_sent + hints_queued + 16)
+      fail($sformatf("HINT_DROPS reads %0d after a clearing write, %0d hints came after the write and %0d were queued",
+                     value, hints_sent, hints_queued));
     ahb_read(REG_ECC_LOG, log);
     if (log != 32'(expected))
       fail($sformatf("ECC_LOG reads 0x%08h after the stream went on past a clearing write, expected 0x%08h", log,
