@@ -32,11 +32,6 @@ proc result {name passed detail} {
   }
 }
 
-proc um2 {box} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [expr {double([$box dx]) * [$box dy] / $dbu / $dbu}]
-}
-
 proc summary {values} {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   return [format "min %.1f, max %.1f, mean %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
@@ -235,7 +230,8 @@ foreach inst [$block getInsts] {
     set slvt_area [expr {$slvt_area + $area}]
   }
 }
-set core_area [um2 [$block getCoreArea]]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / [$block getDbUnitsPerMicron] ** 2}]
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 result utilisation [expr {$utilisation <= 55.0}] [format "%.2f%% of the %.0f um2 core (cells and taps %.0f um2, macros %.0f um2; 55%% at most)" \
   $utilisation $core_area $cell_area $macro_area]
