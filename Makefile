@@ -15,6 +15,7 @@ help:
 	@echo "make place      the flow through detailed placement, with the placed timing report"
 	@echo "make gds        the flow to the routed, filled database and its GDS"
 	@echo "make signoff    the whole flow, then every sign-off check in every mode and the project's own checks"
+	@echo "make views      the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode)"
 
 # The CI suite, which the README names as the test command
 test: test-function flow_ci
@@ -40,4 +41,6 @@ signoff: gds
 	exit $$status
 
 include flow/flow.mk
+include flow/checks.mk
+include flow/views.mk
 include model/model.mk

@@ -515,6 +515,13 @@ Two macro rows sit flush with the north and south edges, 42 um tall, with the lo
 
 The north row is about 197 um wide and the south row about 210 um, so at 231 um the west and east strips beside the south row are about 10 um each, and the west and east pins lie within the band's height. In the band, ingress, issue and the tracker lie west, resolve in the middle and the LLC interface east. The registers and BIST controller lie above the south gap, and invalidation control and egress lie south-west. The clock enters at the middle of the south edge.
 
+Every macro's signal pins lie on M4 tracks. Rows have a pitch of 0.27 um and M4 tracks one of 0.048 um, so the two line up only every 2.16 um, and a macro steps away from its edge by whole rows (at most eight) until a track runs through each of its pins.
+
+Clock tree
+----------
+
+The tree is an H-tree of BUFx12 buffers with BUFx8 leaves, built by OpenROAD's tree builder over the registers and the 24 tracker clock gates, with its wires estimated on M5 and routed on M4 to M7. Each macro clock pin loads 25 fF, as much as fifty flops, so the macros are taken off the clock net before the tree is built and then get a BUFx16f each, beside the pin, driven from the net that feeds the nearest leaf buffer. The macros are then clocked at about the registers' latency, which keeps the 50 ps hold time at their inputs to a few buffers.
+
 The power grid has followpins on M1 and M2, straps on M5 and M6 (M5 straps over each macro reach its M4 rails), straps on M7, and a mesh on M8 and M9 with the block's supply pins on M9. Signals route on M1 to M7. Static IR drop is analysed with 2.0 mW for each 256x64 macro and 0.8 mW for each smaller one, estimates, and must stay within 2.5% per rail.
 
 Budgets
