@@ -91,13 +91,91 @@ The macros are placed in two rows flush with the north and south core edges, in 
    :header-rows: 1
 
    * - Row
-     - Macros, west to east (orientation)
+     - Macro
+     - Master
+     - Orientation
    * - north
-     - hint queue ``fakeregfile_64x64`` (R0); ways 0 and 1, set half 0 (MY) then set half 1 (R0); replacement 0 ``fakeram7_256x32`` (R0); ways 2 and 3, set half 0 (MY) then set half 1 (R0)
+     - hint queue
+     - ``fakeregfile_64x64``
+     - R0
+   * - north
+     - way 0, set half 0
+     - ``fakeram_256x64``
+     - MY
+   * - north
+     - way 0, set half 1
+     - ``fakeram_256x64``
+     - R0
+   * - north
+     - way 1, set half 0
+     - ``fakeram_256x64``
+     - MY
+   * - north
+     - way 1, set half 1
+     - ``fakeram_256x64``
+     - R0
+   * - north
+     - replacement 0
+     - ``fakeram7_256x32``
+     - R0
+   * - north
+     - way 2, set half 0
+     - ``fakeram_256x64``
+     - MY
+   * - north
+     - way 2, set half 1
+     - ``fakeram_256x64``
+     - R0
+   * - north
+     - way 3, set half 0
+     - ``fakeram_256x64``
+     - MY
+   * - north
+     - way 3, set half 1
+     - ``fakeram_256x64``
+     - R0
    * - south
-     - tracker payload ``fakeram7_64x28`` (MX); ways 4 and 5, set half 0 (R180) then set half 1 (MX); the gap for the south pins; replacement 1 ``fakeram7_256x32`` (MX); ways 6 and 7, set half 0 (R180) then set half 1 (MX)
+     - tracker payload
+     - ``fakeram7_64x28``
+     - MX
+   * - south
+     - way 4, set half 0
+     - ``fakeram_256x64``
+     - R180
+   * - south
+     - way 4, set half 1
+     - ``fakeram_256x64``
+     - MX
+   * - south
+     - way 5, set half 0
+     - ``fakeram_256x64``
+     - R180
+   * - south
+     - way 5, set half 1
+     - ``fakeram_256x64``
+     - MX
+   * - south
+     - replacement 1
+     - ``fakeram7_256x32``
+     - MX
+   * - south
+     - way 6, set half 0
+     - ``fakeram_256x64``
+     - R180
+   * - south
+     - way 6, set half 1
+     - ``fakeram_256x64``
+     - MX
+   * - south
+     - way 7, set half 0
+     - ``fakeram_256x64``
+     - R180
+   * - south
+     - way 7, set half 1
+     - ``fakeram_256x64``
+     - MX
 
-The way macros are ``fakeram_256x64``.
+Each row is listed from west to east. The south row leaves a gap for the south pins between way 5 and replacement 1.
 
 Clock
 =====
