@@ -18,18 +18,21 @@ proc extract {spef} {
 extract $reports/routed.spef
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-utl::info FLW 901 [format "routed: setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 901 [format "routed: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and capacitance violations" \
+  $setup_before $hold_before $electrical]
 
 # Repair only what the routed timing misses, then route the touched nets
-if {$setup_before < 0 || $hold_before < 0} {
+if {$setup_before < 0 || $hold_before < 0 || $electrical > 0} {
   set before {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
 
   global_route -start_incremental
-  repair_timing -hold -hold_margin 5 -verbose
+  repair_design -verbose
   repair_timing -setup -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 10 -verbose
   detailed_placement
   check_placement -verbose
   global_connect
@@ -53,7 +56,9 @@ if {$setup_before < 0 || $hold_before < 0} {
     }
   }
   utl::info FLW 902 "[dict size $touched] nets rerouted"
-  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+  # A little local overflow after the repair is left to the detailed
+  # router, which reports any short that remains
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
   detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
     -droute_end_iter 64 -or_seed 1 -verbose 1
   extract $reports/eco.spef
