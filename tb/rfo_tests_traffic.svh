@@ -88,14 +88,15 @@
   endtask
 
   task automatic test_random();
+    void'($value$plusargs("per_line=%d", per_line));
     start_block();
     reissue_overtaken = 1;
     make_pool(16, 2);
     write_timeout(40 + $urandom_range(120));
     for (int round = 0; round < 4; round++) begin
       randomise_agents();
-      $display("cycle %0d: random round %0d, ack delay up to %0d, egress delay up to %0d, llc ready mode %0d",
-               tick, round, ack_delay_max, egress_delay_max, llc_ready_mode);
+      $display("cycle %0d: random round %0d, ack delay up to %0d, egress delay up to %0d, llc ready mode %0d, %0d lookups per line",
+               tick, round, ack_delay_max, egress_delay_max, llc_ready_mode, per_line);
       random_traffic(900, 70);
       settle();
       check_counters($sformatf("after random round %0d", round));
