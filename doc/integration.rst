@@ -53,6 +53,8 @@ Constraints
 
 Each mode's SDC is the committed constraints read on the database with the clock tree built, and written back by ``write_sdc``, so it needs no script of the sign-off tool. The port delays count from the mean clock arrival at the block's registers. The written SDC expresses this as ``-reference_pin`` on the clock pin of the register nearest that mean, and its header names the register and its arrival at the slow corner. The derates, case analysis, loads and the driving cell are as in the committed constraints.
 
+In shift mode OpenSTA leaves about 1,100 scan inputs untimed, those of the registers behind the tracker's clock gates and of the flops that follow them in a chain, because a clock gate whose test enable is held at 1 passes no rising edge in OpenSTA. The sign-off tool times them.
+
 Pins
 ====
 
@@ -331,6 +333,8 @@ Checks
 The check target reads the abstract and each model back in a fresh openroad session with the kit's technology LEF. It counts the abstract's pins by edge and layer, the supply straps on M9 and the obstructed layers, and the model's signal pins against the abstract's. It instantiates the model in a small top, reports a few arcs, and compares each output's clock-to-output in the model with the database's at that corner, timed without derates in a session of its own. A difference of more than 2% fails, since table interpolation between the model's load points costs less and a missed or doubled derate costs 5%. The check failed as it should on a slow model swapped for the fast one.
 
 On the database of run cts_r01 both checks passed: 536 pins (534 signal), 265 west and 132 east on M4, 137 south on M5, 12 ``VDD`` and 12 ``VSS`` straps on M9, and 534 signal pins in each model. The largest clock-to-output difference was 4.3 ps at the slow corner and 4.8 ps at the fast corner (``ahb_hrdata[26]``, whose pin is 22 ps of wire from its buffer).
+
+The resolved SDC of each mode was also read once by hand in OpenSTA, with the logical netlist, the slow libraries and the slow SPEF of that database. ``check_setup`` found nothing in the functional and BIST modes, and the functional setup slack (3.1 ps) equalled the database session's. In shift mode it found the untimed scan inputs described above. This reading is not part of ``make views``.
 
 What is not yet built
 =====================
