@@ -45,7 +45,7 @@
     ],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 12,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=basic",
