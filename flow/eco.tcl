@@ -59,7 +59,7 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical > 0} {
   # A little local overflow after the repair is left to the detailed
   # router, which reports any short that remains
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
-  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+  detailed_route -output_drc $reports/route_drc.rpt \
     -droute_end_iter 64 -or_seed 1 -verbose 1
   extract $reports/eco.spef
   utl::info FLW 903 [format "after the ECO: setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]

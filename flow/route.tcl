@@ -10,9 +10,9 @@ if {![grt::have_routes]} {
   utl::error FLW 801 "the database carries no global routes"
 }
 
-# Route in detail on M1 to M7, M1 for pin access only
+# Route in detail on M2 to M7, with M1 for pin access only
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log \
-  -bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 64 -or_seed 1 -verbose 1
+  -droute_end_iter 64 -or_seed 1 -verbose 1
 
 # ASAP7 has no antenna rules, so this must find nothing
 check_antennas -report_file $reports/antennas.log
