@@ -120,9 +120,11 @@ proc width_of {inst} {
   return [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Tell whether an M4 track runs through every signal pin of a macro. The
-# rows' 0.27 um grid and the M4 pitch of 0.048 um meet only every 2.16 um,
-# so a macro on a row can have its pins between tracks.
+# Tell whether an M4 track runs through the centre of every signal pin of
+# a macro. The rows' 0.27 um grid and the M4 pitch of 0.048 um meet only
+# every 2.16 um, so a macro on a row can have its pins off the tracks, and
+# a wire on a track that misses a pin's centre by 6 nm is too close to the
+# next pin (DRT-0255 in run route_r02).
 proc on_tracks {inst} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set pitch [expr {round(0.048 * $dbu)}]
@@ -130,8 +132,8 @@ proc on_tracks {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
     set box [$iterm getBBox]
-    set track [expr {int(ceil(([$box yMin] - $offset) / double($pitch)))}]
-    if {$offset + $track * $pitch > [$box yMax]} {
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {($centre - $offset) % $pitch != 0} {
       return 0
     }
   }

@@ -98,8 +98,7 @@ foreach inst $macros {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
     set pin [$iterm getBBox]
-    set track [expr {int(ceil(([$pin yMin] - $m4_offset) / double($m4_pitch)))}]
-    if {$m4_offset + $track * $m4_pitch > [$pin yMax]} {
+    if {(([$pin yMin] + [$pin yMax]) / 2 - $m4_offset) % $m4_pitch != 0} {
       set on_tracks 0
       break
     }
