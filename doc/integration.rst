@@ -87,7 +87,7 @@ The exact pin coordinates are in ``kilgore_rfo_pins.tsv``. On the trial outline 
 Macros
 ======
 
-The macros are placed in two rows flush with the north and south core edges, in facing pairs whose pins share a channel, with the read data facing the logic band. Their orientation and order are fixed by the floorplan script. The coordinates are in ``kilgore_rfo_macros.tsv``.
+The macros are placed in two rows along the north and south core edges, in facing pairs whose pins share a channel, with the read data facing the logic band. A macro stands off its edge by a few rows where that puts every one of its pins on an M4 track. Their orientation and order are fixed by the floorplan script, and the coordinates are in ``kilgore_rfo_macros.tsv``.
 
 .. list-table::
    :header-rows: 1
