@@ -82,8 +82,16 @@ check_placement -verbose
 # tree's mean arrival, then repair setup and hold against them
 set ::clock_tree_built 1
 read_sdc $flow_sdc
+# Give every input the shift mode's minimum delay of 0 as well, so hold
+# repair covers all three modes. The reference pin must stay the one that
+# the constraints chose, so the delay is added to theirs.
+set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay [all_inputs -no_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
+
+# Clock the port registers near the mean
+source flow/port_clocks.tcl
+estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 20 -verbose
 detailed_placement

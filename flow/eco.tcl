@@ -6,6 +6,10 @@ source flow/load.tcl
 set reports build/flow/eco
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Give every input the shift mode's minimum delay of 0 as well, so hold
+# repair covers all three modes
+set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay [all_inputs -no_clocks]
+
 # Time the routed wires, one extraction read at both corners
 proc extract {spef} {
   global platform

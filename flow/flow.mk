@@ -70,10 +70,10 @@ $(eval $(call flow_stage,power,floorplan,flow/power.tcl,kilgore_rfo.odb))
 $(eval $(call flow_stage,scan,power,flow/scan.tcl,kilgore_rfo.odb))
 $(eval $(call flow_stage,place_global,scan,flow/place_global.tcl flow/pins.tcl flow/scan_stitch.tcl,kilgore_rfo.odb))
 $(eval $(call flow_stage,place,place_global,flow/place.tcl flow/report_timing.tcl,kilgore_rfo.odb))
-$(eval $(call flow_stage,cts,place,flow/cts.tcl flow/report_timing.tcl,kilgore_rfo.odb))
+$(eval $(call flow_stage,cts,place,flow/cts.tcl flow/port_clocks.tcl flow/report_timing.tcl,kilgore_rfo.odb))
 $(eval $(call flow_stage,grt,cts,flow/grt.tcl flow/report_timing.tcl,kilgore_rfo.odb))
 $(eval $(call flow_stage,route,grt,flow/route.tcl,kilgore_rfo.odb))
-$(eval $(call flow_stage,eco,route,flow/eco.tcl flow/report_timing.tcl,kilgore_rfo.odb))
+$(eval $(call flow_stage,eco,route,flow/eco.tcl flow/report_timing.tcl $(wildcard constraints/kilgore_rfo_*.sdc),kilgore_rfo.odb))
 $(eval $(call flow_stage,final,eco,flow/final.tcl,kilgore_rfo.odb))
 
 # Stream the GDS from the final DEF with the platform's layer map. The
