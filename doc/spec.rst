@@ -522,6 +522,8 @@ Clock tree
 
 The tree is an H-tree of BUFx12 buffers with BUFx8 leaves, built by OpenROAD's tree builder over the registers and the 24 tracker clock gates, with its wires estimated on M5 and routed on M4 to M7. Each macro clock pin loads 25 fF, as much as fifty flops, so the macros are taken off the clock net before the tree is built and then get a BUFx16f each, beside the pin, driven from the net that feeds the nearest leaf buffer. The macros are then clocked at about the registers' latency, which keeps the 50 ps hold time at their inputs to a few buffers.
 
+At the slow and at the fast corner, each timed alone with extracted parasitics, the clock must reach every port register and every macro clock pin within 30 ps of the mean arrival over all registers. A port register is one whose D input is reached from an input port, or whose output reaches an output port, through combinational cells and no other register, and the chain ends that drive ``scan_out`` count among them. A pin's arrival is the midpoint of its early and late rising arrival. The clock tree stage moves a port register that arrives more than 20 ps from the mean onto the nearest leaf whose registers arrive within 8 ps of it.
+
 The power grid has followpins on M1 and M2, straps on M5 and M6 (M5 straps over each macro reach its M4 rails), straps on M7, and a mesh on M8 and M9 with the block's supply pins on M9. Signals route on M1 to M7. Static IR drop is analysed with 2.0 mW for each 256x64 macro and 0.8 mW for each smaller one, estimates, and must stay within 2.5% per rail.
 
 Budgets
