@@ -35,3 +35,13 @@ The global route is as clean as run route_r02's (M2 at 42.8%, no layer
 over 43%). Its worst path runs from ``u_tracker/act_select[23]`` into
 ``hint_count[5]`` through an INVx1 that drives 32.5 fF with a 403 ps slew,
 which repair_design will take in the ECO stage on the extracted wires.
+
+Detailed routing on 10 threads passed the pin that stopped run route_r02.
+Its first pass took about 25 minutes and left violations for the later
+passes to clear::
+
+   [INFO DRT-0199]   Number of violations = 41369.
+
+The second pass was at 30% (32,249 violations) after 15 minutes when the
+session ended, so this run has no routed database, no ECO, no GDS and no
+routed timing. The next run starts from this global route.
