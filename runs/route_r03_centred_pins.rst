@@ -42,6 +42,7 @@ passes to clear::
 
    [INFO DRT-0199]   Number of violations = 41369.
 
-The second pass was at 30% (32,249 violations) after 15 minutes when the
-session ended, so this run has no routed database, no ECO, no GDS and no
-routed timing. The next run starts from this global route.
+The second pass had reached 80% (16,841 violations) after 40 minutes when
+the work was landed, and the run stopped with the session, so it has no
+routed database, no ECO, no GDS and no routed timing. The next run starts
+from this global route.
