@@ -42,7 +42,11 @@ passes to clear::
 
    [INFO DRT-0199]   Number of violations = 41369.
 
-The second pass had reached 80% (16,841 violations) after 40 minutes when
-the work was landed, and the run stopped with the session, so it has no
-routed database, no ECO, no GDS and no routed timing. The next run starts
-from this global route.
+The second pass took about 50 minutes and brought the count down by three
+quarters, so the router was converging::
+
+   [INFO DRT-0199]   Number of violations = 10344.
+
+The third pass had reached 30% (9,642 violations) when the work was landed,
+and the run stopped with the session, so it has no routed database, no ECO,
+no GDS and no routed timing. The next run starts from this global route.
