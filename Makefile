@@ -5,6 +5,8 @@ export TMPDIR := /tmp
 
 CONFIG := signoff/kilgore_rfo.toml
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv from a whole run
+SIGNOFF_ARGS ?=
 
 .PHONY: help test test-function bench mutants signoff
 
@@ -34,7 +36,7 @@ mutants:
 # scripts, each run even when an earlier one misses
 signoff: gds
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/kilgore_rfo || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/kilgore_rfo || status=1; \
 	$(MAKE) --no-print-directory scan_shift || status=1; \
 	$(MAKE) --no-print-directory four_state || status=1; \
 	$(MAKE) --no-print-directory check_targets || status=1; \
