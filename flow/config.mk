@@ -36,6 +36,11 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 400
 export SKIP_REPORT_METRICS = 1
+# Keep each RTL register as one register of the netlist, under its own name.
+# The memory pass otherwise widens arrays (request[0..7] became
+# request[0..1] of four words each) and twin registers are merged, so the
+# RTL comparison could not pair them.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_registers.tcl
 
 # Clock tree and later stages
 export SKIP_CTS_REPAIR_TIMING = 1

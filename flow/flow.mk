@@ -43,7 +43,7 @@ flow_force:
 
 $(FLOW_BUILD)/synth/inputs.sha: flow_force
 	@test -n "$(strip $(FLOW_RTL))" || { echo "flow: no RTL (design.json is missing; set FLOW_RTL)"; exit 1; }
-	$(call input_hash,$(FLOW_RTL) flow/config.mk $(FLOW_SDC),$(FLOW_RTL) $(FLOW_RTL_INC) $(FLOW_DONT_USE))
+	$(call input_hash,$(FLOW_RTL) flow/config.mk flow/synth_registers.tcl $(FLOW_SDC),$(FLOW_RTL) $(FLOW_RTL_INC) $(FLOW_DONT_USE))
 
 $(FLOW_BUILD)/synth/kilgore_rfo.v: $(FLOW_BUILD)/synth/inputs.sha
 	$(FLOW_RUN) rm -rf $(ORFS_WORK)/results $(ORFS_WORK)/logs $(ORFS_WORK)/reports $(ORFS_WORK)/objects; \
