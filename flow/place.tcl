@@ -15,6 +15,9 @@ check_placement -verbose
 # Repair setup as the flow does after placement, then legalise again
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
+
+# Swap cells with slack to spare back to LVT, to stay under the SLVT share
+repair_timing -recover_power 100 -verbose
 detailed_placement
 check_placement -verbose
 
