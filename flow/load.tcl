@@ -43,3 +43,8 @@ if {![info exists flow_sdc]} {
 read_sdc $flow_sdc
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+
+# Keep a site free beside every cell. Detailed routing of run route_r04
+# stalled on end-of-line and short violations on M2, where the pins of
+# abutting cells are reached, and the padding gives the router room there.
+set_placement_padding -global -left 1 -right 1
