@@ -12,3 +12,4 @@ route_r02_pin_off_centre,c6bab37,detailed route,-73.8,-2102.8,-14.8,0,17954,4300
 route_r03_centred_pins,c6bab37,detailed route (third pass),-136.3,-8531.5,-3.9,0,10344,43002,10971,86762,20.2,clock tree stage setup +1.5 ps and hold +18.9 ps; port registers within 30 ps of the mean with placement parasitics
 route_r04_slow_convergence,c6bab37,detailed route (eighth pass),-136.3,-8531.5,-3.9,0,232,43002,,86762,20.2,same global route as route_r03; 41369 to 238 violations in seven passes over 4 h; stopped
 synth_r01_registers_kept,c6bab37,global route,-79.9,-19894.3,-3.3,0,,43002,,84671,16.8,registers kept one to one in synthesis; rtl check passes on its netlist; clock tree stage setup +0.1 ps and hold +6.0 ps with 248 hold buffers
+route_r05_cell_padding,c6bab37,detailed route (first pass),-75.6,-9192.2,-2.6,0,33528,43002,,84532,16.8,registers kept; one site of padding beside every cell; first pass 33528 violations against route_r04's 41369; stopped in the second pass
