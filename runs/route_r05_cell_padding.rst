@@ -57,9 +57,9 @@ what is left, so it is only part of the cure::
    eolKeepOut           0  12660      0   1169      0    933      0
 
 Against route_r04's first pass, M2's end-of-line keep-out violations fell
-from 14,337 to 12,660 and its shorts from 4,192 to 3,425. The second pass
-was running when the work was landed, and the run stopped with the session,
-so it has no routed database. The next step is to find where the M2
+from 14,337 to 12,660 and its shorts from 4,192 to 3,425. The run was
+stopped early in its second pass, to leave the machine to the checks made
+before landing, so it has no routed database. The next step is to find where the M2
 violations lie (the router's DRC report, written at the end of a run, or a
 capped run of a few passes), before choosing between a lower placement
 density, wider padding and pin-access settings.
