@@ -167,9 +167,10 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
 
   # A pin that has lost its access stops the router (DRT-1231): take the
-  # wires off that cell's nets as well and route again, three times at most
+  # wires off that cell's nets as well and route again, three times at most.
+  # Each call stops after three passes, as the routing stage does after four.
   set tries 0
-  while {[catch {detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1} message]} {
+  while {[catch {detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 3 -or_seed 1 -verbose 1} message]} {
     incr tries
     if {$tries > 3 || ![regexp {No access point for (\S+)/[^/\s]+ } $message -> inst_name]} {
       error "ECO detailed routing stopped: $message"

@@ -10,9 +10,12 @@ if {![grt::have_routes]} {
   utl::error FLW 801 "the database carries no global routes"
 }
 
-# Route in detail on M2 to M7, with M1 for pin access only
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log \
-  -droute_end_iter 64 -or_seed 1 -verbose 1
+# Route in detail on M2 to M7, with M1 for pin access only, writing the
+# markers left after every pass. Stop after four passes: run route_r04 took
+# 30 to 53 minutes a pass and still had 238 violations after seven, so the
+# router of the ECO stage and the sign-off's DRC take what is left.
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter 4 -or_seed 1 -verbose 1
 
 # ASAP7 has no antenna rules, so this must find nothing
 check_antennas -report_file $reports/antennas.log
