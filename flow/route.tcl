@@ -11,9 +11,9 @@ if {![grt::have_routes]} {
 }
 
 # Route in detail on M2 to M7, with M1 for pin access only, writing the
-# markers left after every pass. Stop after four passes: run route_r04 took
-# 30 to 53 minutes a pass and still had 238 violations after seven, so the
-# router of the ECO stage and the sign-off's DRC take what is left.
+# markers left after every pass. Stop after the fifth pass (iterations 0 to
+# 4): run route_r04 took 30 to 53 minutes a pass and still had 238
+# violations after seven, so the sign-off's DRC lists what is left.
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter 4 -or_seed 1 -verbose 1
 

@@ -13,3 +13,6 @@ route_r03_centred_pins,c6bab37,detailed route (third pass),-136.3,-8531.5,-3.9,0
 route_r04_slow_convergence,c6bab37,detailed route (eighth pass),-136.3,-8531.5,-3.9,0,232,43002,,86762,20.2,same global route as route_r03; 41369 to 238 violations in seven passes over 4 h; stopped
 synth_r01_registers_kept,c6bab37,global route,-79.9,-19894.3,-3.3,0,,43002,,84671,16.8,registers kept one to one in synthesis; rtl check passes on its netlist; clock tree stage setup +0.1 ps and hold +6.0 ps with 248 hold buffers
 route_r05_cell_padding,c6bab37,detailed route (first pass),-75.6,-9192.2,-2.6,0,33528,43002,,84532,16.8,registers kept; one site of padding beside every cell; first pass 33528 violations against route_r04's 41369; stopped in the second pass
+route_r06_five_passes,c6bab37,detailed route (fifth pass),-117.7,-15881.1,-5.0,0,26,43002,,84532,16.8,route_r05's global route; 33528 6742 5369 208 26 violations after passes 1 to 5 in 8452 s on 10 threads; markers gather in the tracker's comparators
+place_r09_density_052,c6bab37,global route,-94.9,-21273.8,11.6,0,,43002,,84595,17.6,global placement density 0.52 in place of 0.60; clock tree setup -42.7 ps against +1.3 ps and 5% more wire; not routed in detail and not kept
+signoff_r01_first_whole_run,c6bab37,final (whole sign-off),-9.4,-9.4,-5.0,0,2,43002,10551,84532,17.0,ECO of 197 threshold-voltage swaps on route_r06; signoff FAIL with 22 passed: routing 26 markers and 7 shorts; drc 2; lvs 4 shorts; setup and hold 1 endpoint each; 8111 slew pins; own checks pass but the macro clock window at SS (38.3 ps)

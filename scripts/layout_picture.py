@@ -1,6 +1,6 @@
 # Layout picture of a placed or routed design
 #
-# Usage: klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd png=PNG [-rd width=PIXELS]
+# Usage: klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd png=PNG [-rd width=PIXELS] [-rd layers=M4,M5]
 
 import glob
 import os
@@ -28,6 +28,16 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
+
+# Show only the layers asked for, by name, when a list is given
+shown = [name for name in globals().get("layers", "").split(",") if name]
+if shown:
+    layout = view.active_cellview().layout()
+    props = view.begin_layers()
+    while not props.at_end():
+        info = layout.get_info(props.current().layer_index()) if props.current().layer_index() >= 0 else None
+        props.current().visible = info is not None and info.name in shown
+        props.next()
 
 # Save the picture
 width = int(globals().get("width", "900"))
