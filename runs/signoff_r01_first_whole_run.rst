@@ -52,6 +52,12 @@ SLVT share                16.8%            17.0%
 These are the stage's own figures. Hold, slew and capacitance are not
 repaired, since each needs new or larger cells and so new routes.
 
+The stage's own guards were seen to fail: the check that every signal net
+with two or more pins keeps a wire reported 83,838 unrouted nets when run
+on the global route database, and none on the ECO database; an earlier
+form of the swap check stopped the stage when the repair sized a cell up
+(``AO21x1`` to ``AO21x2``), which led to ``-skip_last_gasp``.
+
 Filler and GDS
 --------------
 
@@ -101,7 +107,11 @@ models and the die area goal also passed. The recorded figures include
 
 The rows for the five failed checks were added to signoff/pending after
 the command had read the list, which is why the verdict is FAIL and not
-OPEN. The run was then repeated with the rows in place (below).
+OPEN. ``signoff run signoff/kilgore_rfo.toml -j 10 --record`` was then
+run again on the same databases with the rows in place, and its verdict
+is the one recorded in runs/signoff.csv (the same 16 figures)::
+
+   SIGNOFF OPEN kilgore_rfo (not signed off): 22 passed; open: mutants, routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Own checks
 ----------
