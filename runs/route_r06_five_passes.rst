@@ -8,8 +8,9 @@ now stops after its fifth pass (``-droute_end_iter 4``) and writes its
 markers after every pass. RTL c6bab37 is unchanged.
 
 The stages before the global route were not run again. Their databases
-are run route_r05's, made with the same scripts except for the comment
-above the padding line in flow/load.tcl. The comment above the router's
+are run route_r05's. Their recorded input hash of flow/load.tcl differs
+from the committed file's, which took the padding line in the same commit
+as run route_r05; what the difference was was not traced. The comment above the router's
 call in flow/route.tcl, which said four passes, was corrected after this
 run, and its database was kept.
 
