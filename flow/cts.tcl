@@ -92,6 +92,7 @@ report_clock_skew -digits 1
 # Clock the port registers near the mean
 source flow/port_clocks.tcl
 estimate_parasitics -placement
+repair_design -slew_margin 10 -verbose
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 20 -verbose
 detailed_placement

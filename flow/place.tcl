@@ -18,6 +18,12 @@ repair_timing -setup -repair_tns 100 -verbose
 
 # Swap cells with slack to spare back to LVT, to stay under the SLVT share
 repair_timing -recover_power 100 -verbose
+
+# Repair slew again, because power recovery downsizes buffers on paths with
+# slack to spare and ignores their slew. It left the scan enable chain of
+# BUFx2 at about 430 ps on 7,350 pins at the slow corner.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -verbose
 detailed_placement
 check_placement -verbose
 
