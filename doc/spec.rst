@@ -433,8 +433,10 @@ Running BIST
 3. Wait for ``bist_done``. ``bist_fail`` is valid with it. Both hold until the next start or
    ``rst_n``.
 4. Read ``STATUS``, ``BIST_RESULT`` and ``BIST_CYCLES`` over AHB if you need the failing macros.
-5. Assert ``rst_n`` before functional use. It clears the results, and the initialisation sweep
-   then writes every row of the filter and replacement macros.
+5. Lower ``bist_mode``, then assert ``rst_n`` before functional use. It clears the results,
+   and the initialisation sweep then writes every row of the filter and replacement macros.
+   While ``bist_mode`` is high the collars keep the sweep's writes from the macros, which then
+   hold the march's last pattern.
 
 Keep ``bist_mode`` high for the whole run. The controller does not watch it after the start, so
 a run in which it falls gives no valid result.
