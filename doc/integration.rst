@@ -82,7 +82,7 @@ Every signal pin lies on the die edge, within the band between the macro rows on
 
 ``VDD`` and ``VSS`` are 12 straps each on M9, 1.6 um wide and running south to north over the full height. Each 21.6 um of width holds one ``VSS`` strap and, 3.2 um east of it, one ``VDD`` strap. Connect them from above. M8 carries the block's own mesh below them and has no pins.
 
-The exact pin coordinates are in ``kilgore_rfo_pins.tsv``. On the trial outline of run cts_r01 (246.294 by 164.160 um) the west pins spanned y = 44.3 to 119.7 um, the east pins y = 44.3 to 96.8 um and the south pins x = 119.7 to 132.8 um.
+The exact pin coordinates are in ``kilgore_rfo_pins.tsv``. On the final database of run signoff_r02 (254.556 by 169.830 um) the west pins span y = 45.1 to 125.4 um, the east pins y = 45.1 to 103.7 um and the south pins x = 123.9 to 137.0 um.
 
 Macros
 ======
@@ -184,7 +184,7 @@ Clock
 
 ``clk`` enters on M5 at the middle of the south pin gap. It drives a tree of BUFx12 and BUFx8 buffers over the registers and the tracker's clock gates, and each macro's clock pin has a buffer of its own off that tree (see the specification's clock tree section).
 
-The latency from the ``clk`` pin, without a driver on it, was measured by ``make views`` on the database of run cts_r01 (clock tree stage, trial outline, parasitics estimated from placement). These figures are estimates and are to be replaced by the final database's.
+The latency from the ``clk`` pin, without a driver on it, was first measured by ``make views`` on the database of run cts_r01 (clock tree stage, trial outline, parasitics estimated from placement), which gave the table below. On the final database of run signoff_r02, with extracted parasitics, the mean register arrival is 271.6 ps at the slow corner and 170.9 ps at the fast corner. The model's tree path range was not read again from that run.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +264,7 @@ Scan
 
 Every flop is a scan flop (SDFH), the collars' flops included, on eight chains from ``scan_in[i]`` to ``scan_out[i]`` on the south edge. ``scan_en`` selects shift and opens the clock gates, and ``test_mode`` holds every macro's write enable low, so that shift and capture never write a macro. Shift at 100 MHz.
 
-The flop has only an inverted output, so every flop inverts the bit that it passes on, and the stitching records the inversions of each chain. In the stitching of the placement of run place_r07, which run cts_r01 kept, each chain holds 1,014 flops and so 1,014 inversions. Being even, a bit shifted in at ``scan_in[i]`` leaves ``scan_out[i]`` true after 1,014 cycles. Within a chain, the flop at position k (from 1 at ``scan_in``) holds the bit inverted k - 1 times. ``kilgore_rfo_scan_chains.tsv`` gives each chain's length, inversions and output polarity, and ``kilgore_rfo_scan_order.txt`` its flops in order.
+The flop has only an inverted output, so every flop inverts the bit that it passes on, and the stitching records the inversions of each chain. In the stitching of run signoff_r02, seven chains hold 1,025 flops, so a bit shifted in at ``scan_in[i]`` leaves ``scan_out[i]`` inverted, and chain 7 holds 1,026 flops and passes it true. Within a chain, the flop at position k (from 1 at ``scan_in``) holds the bit inverted k - 1 times. ``kilgore_rfo_scan_chains.tsv`` gives each chain's length, inversions and output polarity, and ``kilgore_rfo_scan_order.txt`` its flops in order.
 
 Memory BIST
 ===========
@@ -336,7 +336,7 @@ On the database of run cts_r01 both checks passed: 536 pins (534 signal), 265 we
 
 The resolved SDC of each mode was also read once by hand in OpenSTA, with the logical netlist, the slow libraries and the slow SPEF of that database. ``check_setup`` found nothing in the functional and BIST modes, and the functional setup slack (3.1 ps) equalled the database session's. In shift mode it found the untimed scan inputs described above. This reading is not part of ``make views``.
 
-What is not yet built
-=====================
+Views from the final database
+=============================
 
-The final database does not exist yet, so no GDS has been copied and no SPEF extracted from routing. Every figure above comes from the clock tree stage of run cts_r01, on the trial outline, with parasitics estimated from placement, and is to be replaced by the figures of ``make views`` on the final database.
+``make views`` ran on the final database and GDS of run signoff_r02. Every view was written. The abstract check passed at both corners with the same pin counts as above. The slow model's check passed, with a largest clock-to-output difference of 4.8 ps (``ahb_hrdata[14]``). The fast model's check failed at 1 of 172 outputs, ``ahb_hrdata[17]``, whose clock-to-output is 239.7 ps in the model and 245.4 ps in the database (5.7 ps, over the 2% allowed). The model is early there, which is optimistic for setup at the top and pessimistic for hold. This miss is listed in the pending list and was not looked into further.

@@ -16,3 +16,5 @@ route_r05_cell_padding,c6bab37,detailed route (first pass),-75.6,-9192.2,-2.6,0,
 route_r06_five_passes,c6bab37,detailed route (fifth pass),-117.7,-15881.1,-5.0,0,26,43002,,84532,16.8,route_r05's global route; 33528 6742 5369 208 26 violations after passes 1 to 5 in 8452 s on 10 threads; markers gather in the tracker's comparators
 place_r09_density_052,c6bab37,global route,-94.9,-21273.8,11.6,0,,43002,,84595,17.6,global placement density 0.52 in place of 0.60; clock tree setup -42.7 ps against +1.3 ps and 5% more wire; not routed in detail and not kept
 signoff_r01_first_whole_run,c6bab37,final (whole sign-off),-9.4,-9.4,-5.0,0,2,43002,10551,84532,17.0,ECO of 197 threshold-voltage swaps on route_r06; signoff FAIL with 22 passed: routing 26 markers and 7 shorts; drc 2; lvs 4 shorts; setup and hold 1 endpoint each; 8111 slew pins; own checks pass but the macro clock window at SS (38.3 ps)
+route_r07_clean_checkout,c6bab37,detailed route (fifth pass),-141.3,-25890.4,-11.8,0,60,43002,,84962,16.7,rebuilt from a clean checkout with slew repaired again after power recovery; 34017 6696 5276 258 60 violations after passes 1 to 5 in 7388 s on 10 threads; 50 of 60 in one 10 um bin at the tracker
+signoff_r02_clean_checkout,c6bab37,final (whole sign-off),-6.5,-6.5,-11.8,0,4,43002,10672,84962,17.0,whole make signoff from a clean checkout in 3 h 59 min; ECO of 181 threshold-voltage swaps; signoff FAIL with 21 passed (new M4.S.2 rule); 251 slew pins against 8111; 44 markers and 10 shorts; setup 1 endpoint; hold 4 endpoints at FF
