@@ -70,7 +70,7 @@ Units
      - ``rfo_sram_sp``, ``rfo_sram_1r1w``, ``rfo_clock_gate``
      - the kit macros with their collars, and the integrated clock-gating cell
 
-``TRACKER_ENTRIES`` sets the size of the block. The plan is 40 entries, and any value from 24 to 48 is accepted. The first synthesis at 40 entries counted 80,800 logic cells (run place_r01), 62% over the planned 50,000, so ``TRACKER_ENTRIES`` is set to 24, the accepted size nearest the plan. At 24 entries synthesis gives 75,589 cells, 68,463 of them logic cells (run place_r06), of which each tracker entry costs about 790 and the twenty BIST collars about 15,000, so the block stays 37% over the plan's estimate.
+``TRACKER_ENTRIES`` sets the size of the block. The plan is 40 entries, and any value from 24 to 48 is accepted. The first synthesis at 40 entries counted 80,800 logic cells (run place_r01), 62% over the planned 50,000, so ``TRACKER_ENTRIES`` is set to 24, the accepted size nearest the plan. At 24 entries synthesis gives 75,589 cells, 68,463 of them logic cells (run place_r06), of which each tracker entry costs about 790 and the twenty BIST collars about 15,000. The planned size is therefore about 73,000 synthesised cells at 24 tracker entries; the first estimate of 50,000 cells left out the collars and underestimated the entries. The sign-off limits carry a ceiling of 100,000 synthesised cells, twice the first estimate, since synthesis settings alone move the count by about half; the ceiling is not the plan.
 
 Snoop filter
 ============

@@ -9,12 +9,6 @@ synth = "build/flow/synth/kilgore_rfo.v"
 odb = "build/flow/final/kilgore_rfo.odb"
 gds = "build/flow/final/kilgore_rfo.gds"
 
-# Outline fixed at RTL freeze, 254.556 x 169.830 um
-[[goal]]
-figure = "die_area_um2"
-min = 43231.2
-max = 43231.3
-
 # Modes, each with its own case analysis
 [[mode]]
 name = "func"
