@@ -18,6 +18,7 @@ help:
 	@echo "make gds        the flow to the routed, filled database and its GDS"
 	@echo "make signoff    the whole flow, then every sign-off check in every mode and the project's own checks"
 	@echo "make views      the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode)"
+	@echo "make pictures RUN=NAME  the placement by unit, the routed signal wires and the router markers over congestion"
 
 # The CI suite, which the README names as the test command
 test: test-function flow_ci
@@ -45,4 +46,5 @@ signoff: gds
 include flow/flow.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/pictures.mk
 include model/model.mk
