@@ -19,6 +19,7 @@ help:
 	@echo "make signoff    the whole flow, then every sign-off check in every mode and the project's own checks"
 	@echo "make views      the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode)"
 	@echo "make pictures RUN=NAME  the placement by unit, the routed signal wires and the router markers over congestion"
+	@echo "make analysis  the known risks, power, IR drop, BIST and scan figures of a finished run (doc/analysis.rst)"
 
 # The CI suite, which the README names as the test command
 test: test-function flow_ci
@@ -47,4 +48,5 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/pictures.mk
+include flow/analysis.mk
 include model/model.mk
