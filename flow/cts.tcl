@@ -28,6 +28,18 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
+# Take the non-default rule off the tracker's gated trees. Each of its 24
+# clock gates drives 47 registers spread over the whole tracker, so the 24
+# gated roots, at double spacing, cross where the router left most of its
+# markers in run signoff_r02.
+set gated 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || ![string match *field_clk [$net getName]]} continue
+  $net setNonDefaultRule NULL
+  incr gated
+}
+utl::info FLW 704 "non-default rule taken off $gated nets of the gated trees"
+
 # Find the leaf buffers of the ungated tree with their places
 set leaves {}
 foreach inst [$block getInsts] {
@@ -89,8 +101,10 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay [all_inputs -no_clock
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
-# Clock the port registers near the mean
+# Clock the port registers and the macros near the mean
 source flow/port_clocks.tcl
+estimate_parasitics -placement
+source flow/macro_clocks.tcl
 estimate_parasitics -placement
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -repair_tns 100 -verbose

@@ -11,11 +11,16 @@ if {![grt::have_routes]} {
 }
 
 # Route in detail on M2 to M7, with M1 for pin access only, writing the
-# markers left after every pass. Stop after the fifth pass (iterations 0 to
-# 4): run route_r04 took 30 to 53 minutes a pass and still had 238
-# violations after seven, so the sign-off's DRC lists what is left.
+# markers left after every pass. The router runs until no marker is left.
+# A watcher stops it, and so fails the stage, when the markers have not
+# fallen over two passes.
+exec python3 flow/route_watch.py [pid] $reports/route_drc.rpt 2 > $reports/route_watch.log 2>@1 &
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter 4 -or_seed 1 -verbose 1
+  -or_seed 1 -verbose 1
+set markers [llength [regexp -all -inline -line {^violation type} [read [open $reports/route_drc.rpt]]]]
+if {$markers} {
+  utl::error FLW 803 "$markers routing markers are left"
+}
 
 # ASAP7 has no antenna rules, so this must find nothing
 check_antennas -report_file $reports/antennas.log
