@@ -38,7 +38,7 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-.PHONY: flow_force synth floorplan power scan place_global place cts grt route eco final gds flow_ci check_floorplan test_check_floorplan early timing_modes test_check_modes check_placed
+.PHONY: flow_force synth floorplan power scan place_global place cts grt route eco final gds flow_ci check_floorplan test_check_floorplan early timing_modes test_check_modes check_placed test_route_watch
 flow_force:
 
 $(FLOW_BUILD)/synth/inputs.sha: flow_force
@@ -114,5 +114,9 @@ timing_modes: $(FLOW_BUILD)/place_global/kilgore_rfo.odb
 test_check_modes: $(FLOW_BUILD)/place_global/kilgore_rfo.odb
 	FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) sh tests/cases/check_modes/run.sh
 
+# The routing watcher must stop a router whose markers stop falling
+test_route_watch:
+	sh tests/cases/route_watch/run.sh
+
 # The part of the flow that runs on every landing
-flow_ci: place_global timing_modes test_check_modes check_floorplan test_check_floorplan early
+flow_ci: place_global timing_modes test_check_modes check_floorplan test_check_floorplan early test_route_watch
