@@ -42,6 +42,19 @@ if {![info exists flow_sdc]} {
 }
 read_sdc $flow_sdc
 source $platform/setRC.tcl
+
+# Wire estimates fitted to the extraction of run route_r07 over 84,268
+# signal nets. The platform's figures put M2's resistance at 1.6 times the
+# extracted and every capacitance lower, so setup lost 142 ps between the
+# tree and the routed wires (run correlation_r01). Vias keep the platform's
+# figures, which the fit matched.
+set_layer_rc -layer M2 -resistance 2.97E-02 -capacitance 1.92E-01
+set_layer_rc -layer M3 -resistance 3.13E-02 -capacitance 1.61E-01
+set_layer_rc -layer M4 -resistance 1.80E-02 -capacitance 2.16E-01
+set_layer_rc -layer M5 -resistance 1.90E-02 -capacitance 1.58E-01
+set_layer_rc -layer M6 -resistance 1.19E-02 -capacitance 1.87E-01
+set_layer_rc -layer M7 -resistance 1.25E-02 -capacitance 1.60E-01
+set_wire_rc -signal -resistance 3.23E-02 -capacitance 1.96E-01
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
 # Keep a site free beside every cell. Detailed routing of run route_r04

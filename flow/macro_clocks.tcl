@@ -3,9 +3,12 @@
 # A macro clock buffer fed from the net above the nearest leaf arrived 22 ps
 # after the mean register on average (run signoff_r02), since the buffer
 # drives the macro's 25 fF pin. Each buffer is fed instead from the branch of
-# the register tree, and given the size, whose arrival lands nearest the
-# mean at both corners.
+# the register tree, and given the size, whose arrival lands nearest a point
+# 12 ps after the mean at both corners. The late side of the 30 ps window is
+# taken because the paths into the macros (address, data, enables) are the
+# tightest, while their read data have over 300 ps to spare.
 set block [ord::get_db_block]
+set macro_lateness 12e-12
 
 proc clock_arrival_at {pin_name corner} {
   # Bring the arrivals up to date after a change
@@ -123,7 +126,7 @@ foreach choice {0 1 2} {
           set miss 1.0
           break
         }
-        set miss [expr {max($miss, abs($arrival - [dict get $means $corner]))}]
+        set miss [expr {max($miss, abs($arrival - [dict get $means $corner] - $macro_lateness))}]
       }
       if {![dict exists $best $inst] || $miss < [lindex [dict get $best $inst] 0]} {
         dict set best $inst [list $miss $choice $size]
@@ -142,7 +145,7 @@ dict for {inst pick} $best {
     $input connect $net
   }
   $inst swapMaster [$db findMaster $size]
-  utl::info FLW 724 [format "%s: %s on %s, expected %.1f ps from the mean at the worse corner" \
+  utl::info FLW 724 [format "%s: %s on %s, expected %.1f ps from its aim at the worse corner" \
     [$inst getName] $size [$net getName] [expr {$miss * 1e12}]]
 }
 
