@@ -34,10 +34,12 @@ bench:
 mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
 
-# The whole sign-off: every check of the command, then the project's own
+# The whole sign-off: the hand-off views, which the command holds to the
+# committed ones, every check of the command, then the project's own
 # scripts, each run even when an earlier one misses
 signoff: gds
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/kilgore_rfo || status=1; \
 	$(MAKE) --no-print-directory scan_shift || status=1; \
 	$(MAKE) --no-print-directory four_state || status=1; \

@@ -16,9 +16,15 @@ VIEWS_SDC := $(VIEWS_MODES:%=$(VIEWS_DIR)/kilgore_rfo_%.sdc)
 VIEWS_TIMING := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/kilgore_rfo_%.timing.txt)
 VIEWS_CHECK := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/check_%.txt)
 VIEWS_COLLAR := $(VIEWS_DIR)/collar_timing_bist.txt $(VIEWS_DIR)/collar_timing_func.txt
-VIEWS_ALL := $(VIEWS_DIR)/kilgore_rfo.gds $(VIEWS_DIR)/kilgore_rfo.lef $(VIEWS_DIR)/kilgore_rfo.v $(VIEWS_DIR)/kilgore_rfo_pins.tsv \
-	$(VIEWS_DIR)/kilgore_rfo_scan_chains.tsv \
-	$(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC) $(VIEWS_COLLAR) $(VIEWS_CHECK)
+
+# Small views are committed in views/, large ones stay in the build
+VIEWS_SMALL := $(VIEWS_DIR)/kilgore_rfo.lef $(VIEWS_LIB) $(VIEWS_SDC) $(VIEWS_DIR)/kilgore_rfo_pins.tsv \
+	$(VIEWS_DIR)/kilgore_rfo_macros.tsv $(VIEWS_DIR)/kilgore_rfo_scan_chains.tsv
+VIEWS_LARGE := $(VIEWS_DIR)/kilgore_rfo.gds $(VIEWS_SPEF) $(VIEWS_DIR)/kilgore_rfo.v $(VIEWS_DIR)/kilgore_rfo_pg.v \
+	$(VIEWS_DIR)/kilgore_rfo_scan_order.txt
+VIEWS_SUMS := $(VIEWS_DIR)/kilgore_rfo_large.sha256
+VIEWS_ALL := $(VIEWS_SMALL) $(VIEWS_LARGE) $(VIEWS_SUMS) $(VIEWS_COLLAR) $(VIEWS_CHECK)
+VIEWS_COMMITTED := views
 
 # Run one openroad session into a log, and remove the output if the session
 # fails or leaves it empty, so that a failed view is never taken as built
@@ -28,11 +34,22 @@ VIEWS_SESSION = set -o pipefail; mkdir -p $(VIEWS_DIR)/logs; echo "views: $(1)";
 	2>&1 | tee $(VIEWS_DIR)/logs/$(notdir $@).log \
 	&& test -s $@ || { echo "views: $@ failed"; rm -f $@; exit 1; }
 
-.PHONY: views
+.PHONY: views views_small views_commit
 
 views: $(VIEWS_ALL)
 	@echo "views: written to $(VIEWS_DIR) from $(VIEWS_ODB)"
-	@ls -l $(VIEWS_ALL) $(VIEWS_DIR)/kilgore_rfo_pg.v $(VIEWS_DIR)/kilgore_rfo_macros.tsv $(VIEWS_DIR)/kilgore_rfo_scan_order.txt
+	@ls -l $(VIEWS_ALL)
+
+views_small: $(VIEWS_SMALL)
+
+# Copy the small views into views/, once the abstract and models pass their check
+views_commit: views
+	@mkdir -p $(VIEWS_COMMITTED)
+	@for view in $(notdir $(VIEWS_SMALL)); do \
+		cp $(VIEWS_DIR)/$$view $(VIEWS_COMMITTED)/$$view || exit 1; \
+		echo "views: copied $(VIEWS_COMMITTED)/$$view"; \
+	done
+	@echo "views: name the run that made $(VIEWS_ODB) in $(VIEWS_COMMITTED)/README.rst"
 
 # Layout
 $(VIEWS_DIR)/kilgore_rfo.gds: $(VIEWS_GDS)
@@ -53,8 +70,15 @@ $(VIEWS_DIR)/kilgore_rfo_pins.tsv: $(VIEWS_ODB) flow/views/load.tcl flow/views/p
 $(VIEWS_DIR)/kilgore_rfo_scan_chains.tsv: $(VIEWS_SCAN)/scan_chains.tsv $(VIEWS_SCAN)/scan_order.txt
 	@mkdir -p $(@D)
 	@echo "views: copying the scan chains from $(VIEWS_SCAN)"
-	@cp $(VIEWS_SCAN)/scan_order.txt $(VIEWS_DIR)/kilgore_rfo_scan_order.txt && cp $< $@ \
+	@cp $< $@ && cp $(VIEWS_SCAN)/scan_order.txt $(VIEWS_DIR)/kilgore_rfo_scan_order.txt \
 		&& test -s $@ && test -s $(VIEWS_DIR)/kilgore_rfo_scan_order.txt || { rm -f $@; exit 1; }
+
+# Files that a rule above writes beside its own target
+$(VIEWS_DIR)/kilgore_rfo_macros.tsv: $(VIEWS_DIR)/kilgore_rfo_pins.tsv
+$(VIEWS_DIR)/kilgore_rfo_pg.v: $(VIEWS_DIR)/kilgore_rfo.v
+$(VIEWS_DIR)/kilgore_rfo_scan_order.txt: $(VIEWS_DIR)/kilgore_rfo_scan_chains.tsv
+$(VIEWS_DIR)/kilgore_rfo_macros.tsv $(VIEWS_DIR)/kilgore_rfo_pg.v $(VIEWS_DIR)/kilgore_rfo_scan_order.txt:
+	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
 
 # Netlists, logical and with supplies
 $(VIEWS_DIR)/kilgore_rfo.v: $(VIEWS_ODB) flow/views/load.tcl flow/views/netlist.tcl
@@ -77,7 +101,9 @@ $(VIEWS_DIR)/model_sdc/kilgore_rfo_func.sdc: $(wildcard constraints/*.sdc)
 	@test "$$(cat constraints/kilgore_rfo_func.sdc constraints/kilgore_rfo_common.sdc constraints/kilgore_rfo_at_speed.sdc | grep -c '^[[:space:]]*set_driving_cell[[:space:]]')" = 1 \
 		|| { echo "views: expected one set_driving_cell in the functional constraints"; rm -f $@; exit 1; }
 
-# Timing models, one session a corner with only its libraries
+# Timing models, one session a corner with only its libraries. The session
+# also times each output again at seven loads and puts those figures into
+# the model, because the writer leaves the output wire out of its load tables.
 $(VIEWS_LIB): $(VIEWS_DIR)/kilgore_rfo_%.lib: $(VIEWS_DIR)/kilgore_rfo_%.spef $(VIEWS_DIR)/model_sdc/kilgore_rfo_func.sdc \
 		flow/views/load.tcl flow/views/liberty.tcl
 	@$(call VIEWS_SESSION,writing the $* timing model,liberty,VIEWS_CORNER=$*)
@@ -102,3 +128,9 @@ $(VIEWS_COLLAR): $(VIEWS_DIR)/collar_timing_%.txt: $(VIEWS_DIR)/kilgore_rfo_slow
 $(VIEWS_CHECK): $(VIEWS_DIR)/check_%.txt: $(VIEWS_DIR)/kilgore_rfo.lef $(VIEWS_DIR)/kilgore_rfo_%.lib \
 		$(VIEWS_DIR)/kilgore_rfo_%.timing.txt $(VIEWS_DIR)/kilgore_rfo_func.sdc flow/views/check.tcl flow/views/timing.tcl
 	@$(call VIEWS_SESSION,checking the abstract and the $* model,check,VIEWS_CORNER=$*)
+
+# Checksums of the large views, which are never committed
+$(VIEWS_SUMS): $(VIEWS_LARGE)
+	@echo "views: checksums of the large views"
+	@cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS_LARGE)) > $(notdir $@).new && mv $(notdir $@).new $(notdir $@)
+	@cat $@

@@ -78,3 +78,12 @@ reason = "the scan flops are swapped in and stitched into eight chains after pla
 module = "rfo_ecc_pkg"
 text = ["position_table();", "for (int position = 3; position < 64; position++) begin", "if ((position & (position - 1)) != 0) begin"]
 reason = "position_table only computes the constant POSITIONS during elaboration, so no input or simulated cycle runs it"
+
+# Committed hand-off views, held to the ones that make views builds
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"

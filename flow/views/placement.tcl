@@ -11,7 +11,8 @@ proc um {value} {
 # List every signal pin with its edge, layer and centre
 set pins $views_dir/kilgore_rfo_pins.tsv
 set file [open $pins w]
-puts $file "# $views_odb; die [um [$die dx]] x [um [$die dy]] um, lower left at 0 0"
+puts $file "# kilgore_rfo pins, written by flow/views/placement.tcl (make views) from $views_odb"
+puts $file "# die [um [$die dx]] x [um [$die dy]] um, lower left at 0 0"
 puts $file "pin\tdirection\tedge\tlayer\tx_um\ty_um"
 set edges {}
 foreach bterm [lsort -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} [$block getBTerms]] {
@@ -43,7 +44,7 @@ check_output $pins
 # List the macros with their orientation and lower-left corner
 set macros $views_dir/kilgore_rfo_macros.tsv
 set file [open $macros w]
-puts $file "# $views_odb"
+puts $file "# kilgore_rfo macros, written by flow/views/placement.tcl (make views) from $views_odb"
 puts $file "instance\tmacro\torientation\tx_um\ty_um\twidth_um\theight_um"
 set count 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {

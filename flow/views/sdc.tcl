@@ -31,7 +31,7 @@ set body $views_dir/kilgore_rfo_$views_mode.body.sdc
 write_sdc -no_timestamp $body
 set sdc $views_dir/kilgore_rfo_$views_mode.sdc
 set target [open $sdc w]
-puts $target "# kilgore_rfo $views_mode mode, written by flow/views/sdc.tcl from"
+puts $target "# kilgore_rfo $views_mode mode, written by flow/views/sdc.tcl (make views) from"
 puts $target "# constraints/kilgore_rfo_$views_mode.sdc on $views_odb."
 puts $target "# Port delays count from the clock pin of $reference."
 puts $target [format "# At the slow corner the clock reaches it %.1f ps after clk, and the mean of all registers is %.1f ps." \
