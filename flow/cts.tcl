@@ -108,7 +108,11 @@ source flow/macro_clocks.tcl
 estimate_parasitics -placement
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 20 -verbose
+# Cap the hold buffers at 1% of the cells. With the fitted wire estimates the
+# repair met all but a few scan hops into the tracker's gated registers with
+# its first 713 buffers, then added 4,000 more there without moving their
+# slack (run cts_r02). What is left goes to the later stages.
+repair_timing -hold -hold_margin 20 -max_buffer_percent 1 -verbose
 detailed_placement
 check_placement -verbose
 
