@@ -7,7 +7,7 @@ kilgore_rfo is a flat ASAP7 block with one clock, ``clk``, at 800 MHz in functio
 Building the views
 ==================
 
-The views are built from the final database of the flow by ``make views``, into ``build/views``. They are never committed. Each view is written by its own openroad session, and each corner's parasitics, timing model and check have a session of their own with only that corner's libraries loaded, so that no view mixes corners. A target fails, and removes its output, when its tool fails or leaves the output missing or empty.
+The views are built from the final database of the flow by ``make views``, into ``build/views``. The small ones (the abstract, both timing models, the constraints of each mode and the pin, macro and scan chain tables) are copied into views/ by ``make views_commit`` once their checks pass, and committed with the run that made them. Sign-off holds the committed abstract and models to the ones just built, so ``make signoff`` builds the views first. The GDS, the netlists and the SPEF stay build products, and ``make views`` writes their SHA-256 checksums to ``build/views/kilgore_rfo_large.sha256``. Each view is written by its own openroad session, and each corner's parasitics, timing model and check have a session of their own with only that corner's libraries loaded, so that no view mixes corners. A target fails, and removes its output, when its tool fails or leaves the output missing or empty.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +45,8 @@ Timing models
 Each model is written from the functional constraints with the ``set_driving_cell`` line taken out, in a run-time copy under ``build/views/model_sdc``. Written with the driver, the clock port's buffer would count in every arc, and your own driver would then count a second time. The supply pins are declared as ``pg_pin`` after the writer, which gives them as plain inputs.
 
 The models hold nominal delays at their corner. The writer leaves out the on-chip-variation derates of the constraints, so your own derates apply to the block's arcs as to any cell. Time them with a propagated clock. With an ideal clock, OpenSTA takes the tree's latency out of the clock-to-output arcs, and they come out about 345 ps short at the slow corner.
+
+The writer varies an output arc's load only through the output buffer's own table, so the wire from the buffer to the pin is timed at zero load. Where that wire is long the arc came out early under load (``ahb_hrdata[17]``, 60 um from its buffer, was 5.7 ps early at the fast corner on run signoff_r02). flow/views/liberty.tcl therefore times every clocked output again on the database at seven loads from 0 to 92.16 fF and writes those arrivals and slews into the output arcs, indexed by the pin's wire capacitance plus the external load. The input arcs are the writer's own.
 
 Each output arc has one table, taken from the latest path. The earliest path to the same output is faster, by up to 17 ps at the slow corner and 9 ps at the fast corner on the database measured below, so a hold check at the top that uses the models is optimistic by that much. Check hold at the block's outputs with the netlist and its SPEF, or keep that margin. The 71 outputs that the design ties off (``ahb_hreadyout``, ``ahb_hresp``, and ``mesh_out_flit[5:2]`` and ``[127:63]``) have no arc.
 
@@ -339,4 +341,4 @@ The resolved SDC of each mode was also read once by hand in OpenSTA, with the lo
 Views from the final database
 =============================
 
-``make views`` ran on the final database and GDS of run signoff_r02. Every view was written. The abstract check passed at both corners with the same pin counts as above. The slow model's check passed, with a largest clock-to-output difference of 4.8 ps (``ahb_hrdata[14]``). The fast model's check failed at 1 of 172 outputs, ``ahb_hrdata[17]``, whose clock-to-output is 239.7 ps in the model and 245.4 ps in the database (5.7 ps, over the 2% allowed). The model is early there, which is optimistic for setup at the top and pessimistic for hold. This miss is listed in the pending list and was not looked into further.
+``make views`` ran on the final database and GDS of run signoff_r02. Every view was written. The abstract check passed at both corners with the same pin counts as above. With the output arcs timed again, both models pass their check: the largest clock-to-output difference is 0.1 ps at the slow corner (``scan_out[6]``) and 0.1 ps at the fast corner (``ahb_hrdata[27]``). Before, with the writer's tables alone, the slow model passed at 4.8 ps and the fast model failed at ``ahb_hrdata[17]`` (239.7 ps against 245.4 ps). A full ``make views`` took 43 minutes on 2 threads, one session after another.
