@@ -18,3 +18,5 @@ place_r09_density_052,c6bab37,global route,-94.9,-21273.8,11.6,0,,43002,,84595,1
 signoff_r01_first_whole_run,c6bab37,final (whole sign-off),-9.4,-9.4,-5.0,0,2,43002,10551,84532,17.0,ECO of 197 threshold-voltage swaps on route_r06; signoff FAIL with 22 passed: routing 26 markers and 7 shorts; drc 2; lvs 4 shorts; setup and hold 1 endpoint each; 8111 slew pins; own checks pass but the macro clock window at SS (38.3 ps)
 route_r07_clean_checkout,c6bab37,detailed route (fifth pass),-141.3,-25890.4,-11.8,0,60,43002,,84962,16.7,rebuilt from a clean checkout with slew repaired again after power recovery; 34017 6696 5276 258 60 violations after passes 1 to 5 in 7388 s on 10 threads; 50 of 60 in one 10 um bin at the tracker
 signoff_r02_clean_checkout,c6bab37,final (whole sign-off),-6.5,-6.5,-11.8,0,4,43002,10672,84962,17.0,whole make signoff from a clean checkout in 3 h 59 min; ECO of 181 threshold-voltage swaps; signoff FAIL with 21 passed (new M4.S.2 rule); 251 slew pins against 8111; 44 markers and 10 shorts; setup 1 endpoint; hold 4 endpoints at FF
+correlation_r01,c6bab37,detailed route (analysis),-141.3,-25890.4,,,,43002,,84962,16.7,route_r07's databases timed again: the placement estimate read +1.2 ps and the extraction -141.3 ps; per-layer R and C fitted over 84268 nets; 97 of the 100 worst paths cross the tracker's hot spot
+eco_r01_marker_nets,c6bab37,detailed route (ECO trial),,,,,282,43002,,84962,16.7,route_r07's 39 marker nets routed again with every other net's guides removed: the router kept to them but each pass swept the die (31 min); 932 and 282 markers after two passes; stopped by DRT-1231 on an untouched pin
