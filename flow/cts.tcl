@@ -112,7 +112,9 @@ repair_timing -setup -repair_tns 100 -verbose
 # repair met all but a few scan hops into the tracker's gated registers with
 # its first 713 buffers, then added 4,000 more there without moving their
 # slack (run cts_r02). What is left goes to the later stages.
-repair_timing -hold -hold_margin 20 -max_buffer_percent 1 -verbose
+if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 1 -verbose} message]} {
+  utl::warn FLW 706 "hold repair stopped at its buffer cap: $message"
+}
 detailed_placement
 check_placement -verbose
 

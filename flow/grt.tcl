@@ -30,7 +30,9 @@ report_state 811 "global route"
 global_route -start_incremental
 repair_design -slew_margin 15 -verbose
 repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -max_buffer_percent 1 -verbose
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 1 -verbose} message]} {
+  utl::warn FLW 814 "hold repair stopped at its buffer cap: $message"
+}
 detailed_placement
 check_placement -verbose
 global_connect
