@@ -338,6 +338,36 @@ On the database of run cts_r01 both checks passed: 536 pins (534 signal), 265 we
 
 The resolved SDC of each mode was also read once by hand in OpenSTA, with the logical netlist, the slow libraries and the slow SPEF of that database. ``check_setup`` found nothing in the functional and BIST modes, and the functional setup slack (3.1 ps) equalled the database session's. In shift mode it found the untimed scan inputs described above. This reading is not part of ``make views``.
 
+Power and IR drop
+=================
+
+Sign-off's power check ran the bench's functional workload on the final netlist of run signoff_r02 with extracted parasitics at TT. The block draws 102.0 mW: 83.1 mW in the macros, 8.2 mW in the clock tree, 7.5 mW in the registers and 3.3 mW in the logic. Of the macro figure, 47.9 mW is the kit's flat Liberty figure, charged whether a macro is accessed or not, and 35.2 mW is the requirements' estimate (2.0 mW for each 256x64 macro and 0.8 mW for each smaller one), so budget with the 102.0 mW as an upper estimate. The 24 slices draw about 2.45 W on the die.
+
+The static IR check fed each rail over its 12 straps on M9 at that power. The worst drop is 13.0 mV (1.86%) on ``VDD`` at the hint queue macro and 16.0 mV (2.28%) on ``VSS`` at the tracker payload macro, both at the west end of a macro row, against the limit of 2.5%. Your mesh and bumps above M9 come on top. "kilgore_rfo analyses" gives the split, the workload and the worst nodes, and ``make analysis`` reproduces them on any run.
+
+Sign-off status
+===============
+
+The block is judged by ``make signoff``, which builds the flow and the views, runs ``signoff run signoff/kilgore_rfo.toml`` over every check in the functional, BIST and shift modes at both corners, and then the scan shift simulation, the four-state simulation and the target checks. Only ``SIGNOFF PASS`` signs the block off. The last whole run, signoff_r02, ended ``SIGNOFF OPEN``: 22 checks passed and every miss stands in signoff/pending with its figure. These were open on that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Miss
+   * - mutants
+     - 25 of 30 drawn mutants caught, against a bar of 26. The five survivors change no port in any bench run, and the sign-off refuses a bench that observes the macro pins, where one of them shows.
+   * - slack
+     - setup 6.5 ps at one endpoint at SS; hold up to 11.8 ps at four endpoints at FF and 2.9 ps at one at TT
+   * - electrical
+     - 251 pins over the 320 ps slew limit at SS, from the routed wires
+   * - routing, DRC, LVS
+     - 44 router markers and 10 shorts, 4 M4 spacing errors and 8 LVS shorts, nearly all in one 10 um spot in the tracker
+   * - target checks
+     - the macro clock window: 17 of 21 macro clock pins within 30 ps of the mean register arrival at SS and 19 of 21 at FF
+
+The hand-off views of that run passed their own checks at both corners once the output arcs were timed again (see Timing models). None of these misses is waived. Treat the views as those of a block that is not signed off.
+
 Views from the final database
 =============================
 
