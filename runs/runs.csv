@@ -20,3 +20,6 @@ route_r07_clean_checkout,c6bab37,detailed route (fifth pass),-141.3,-25890.4,-11
 signoff_r02_clean_checkout,c6bab37,final (whole sign-off),-6.5,-6.5,-11.8,0,4,43002,10672,84962,17.0,whole make signoff from a clean checkout in 3 h 59 min; ECO of 181 threshold-voltage swaps; signoff FAIL with 21 passed (new M4.S.2 rule); 251 slew pins against 8111; 44 markers and 10 shorts; setup 1 endpoint; hold 4 endpoints at FF
 correlation_r01,c6bab37,detailed route (analysis),-141.3,-25890.4,,,,43002,,84962,16.7,route_r07's databases timed again: the placement estimate read +1.2 ps and the extraction -141.3 ps; per-layer R and C fitted over 84268 nets; 97 of the 100 worst paths cross the tracker's hot spot
 eco_r01_marker_nets,c6bab37,detailed route (ECO trial),,,,,282,43002,,84962,16.7,route_r07's 39 marker nets routed again with every other net's guides removed: the router kept to them but each pass swept the die (31 min); 932 and 282 markers after two passes; stopped by DRT-1231 on an untouched pin
+eco_r02_full_repair,c6bab37,detailed route (ECO trial),5.3,0.0,8.1,,,43002,,,,route_r07 repaired on its extraction to setup +5.3 ps and hold +8.1 ps with 381 new or resized cells; the route of 2497 changed nets failed three ways (RSZ-0074; GRT-0703; 3750896 markers and a crash); not kept
+cts_r02_fitted_estimates,c6bab37,clock tree,-9.9,-28.6,-13.8,,,43002,,78563,18.2,route_r07's placement; fitted wire estimates; macro clocks fed by arrival within 22.1 ps (SS) and 13.6 ps (FF); hold repair capped at 847 buffers
+grt_r01_repair_at_global_route,c6bab37,global route,-19.1,-222.5,-1.0,0,,43002,,79630,18.1,repair on global-route parasitics (+25.1 ps and hold +2.2 ps) then a fresh global route; 24 setup endpoints; hot-spot bin usage unchanged
