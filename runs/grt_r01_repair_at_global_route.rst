@@ -105,3 +105,30 @@ Taking the rule off the gated trees changed the bin's usage by little, so
 the horizontal layers there stay above 90%. The placement is route_r07's,
 so the cells that cross there are the same. What the detailed router makes
 of the bin is the next run's question.
+
+Five worst paths
+----------------
+
+A session of its own (``scripts/stage_paths.tcl`` with ``DB`` naming the database and ``EST=grt``, one thread) routed the stage's
+database globally again and timed it. Its global route differs from the
+stage's 8-thread route, and so do its figures (setup -28.4 ps against
+-19.1 ps), which is the spread that one route to the next gives on these
+nets. All five setup paths run from the tracker's activation select to its
+hint count or an entry's count, inside the tracker. The hold misses come
+from input ports under the shift mode's minimum delay of 0, into a collar's
+scan input and into one macro's address through the BIST multiplexer.
+
+=====  ==========  ===============================================  =====================================================
+check  slack (ps)  start                                            end
+=====  ==========  ===============================================  =====================================================
+setup  -28.4       ``u_tracker/act_select[12]``                     ``u_tracker/hint_count[1]``
+setup  -23.1       ``u_tracker/act_select[22]``                     ``u_tracker/hint_count[2]``
+setup  -17.2       ``u_tracker/act_select[22]``                     ``u_tracker/hint_count[6]``
+setup  -16.2       ``u_tracker/act_select[22]``                     ``u_tracker/hint_count[3]``
+setup  -14.5       ``u_tracker/act_select[22]``                     ``u_tracker/g_entry[21].count_q[4]``
+hold   -5.3        ``scan_in[4]``                                   way 5 of set half 1's collar, ``macro_addr[6]`` (SI)
+hold   -1.5        ``bist_mode``                                    way 5 of set half 1's macro, ``addr_in[2]``
+hold   -1.2        ``bist_mode``                                    the same macro, ``addr_in[4]``
+hold   -0.9        ``bist_mode``                                    the same macro, ``addr_in[5]``
+hold   -0.6        ``bist_mode``                                    the same macro, ``addr_in[3]``
+=====  ==========  ===============================================  =====================================================
