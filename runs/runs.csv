@@ -23,3 +23,4 @@ eco_r01_marker_nets,c6bab37,detailed route (ECO trial),,,,,282,43002,,84962,16.7
 eco_r02_full_repair,c6bab37,detailed route (ECO trial),5.3,0.0,8.1,,,43002,,,,route_r07 repaired on its extraction to setup +5.3 ps and hold +8.1 ps with 381 new or resized cells; the route of 2497 changed nets failed three ways (RSZ-0074; GRT-0703; 3750896 markers and a crash); not kept
 cts_r02_fitted_estimates,c6bab37,clock tree,-9.9,-28.6,-13.8,,,43002,,78563,18.2,route_r07's placement; fitted wire estimates; macro clocks fed by arrival within 22.1 ps (SS) and 13.6 ps (FF); hold repair capped at 847 buffers
 grt_r01_repair_at_global_route,c6bab37,global route,-19.1,-222.5,-1.0,0,,43002,,79630,18.1,repair on global-route parasitics (+25.1 ps and hold +2.2 ps) then a fresh global route; 24 setup endpoints; hot-spot bin usage unchanged
+route_r08_first_passes,c6bab37,detailed route (third pass),,,,0,4801,43002,,79630,18.1,grt_r01 routed with no pass cap: 32526 5757 4801 markers after passes 1 to 3 (23 23 16 min on 10 threads); hot bin 343 and 340 against 524 and 578; stopped by hand
