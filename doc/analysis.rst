@@ -4,7 +4,7 @@ kilgore_rfo analyses
 
 kilgore_rfo reads the eight filter macros of one set half on every lookup and brings their 512 bits to one ECC and compare point, behind a west interface whose port budgets leave little more than register-to-register time. The requirements name these as the design's known risks, together with the collar multiplexers on the macro inputs and the 6-cycle latency with its one-cycle tracker match. This document measures each of them on a finished database, and gives the block's power, its static IR drop, the memory BIST sequence and the scan chains.
 
-Every figure below comes from run signoff_r02, the whole ``make signoff`` from a clean checkout recorded at commit fbae4a3 (its detailed route is run route_r07). ``make analysis`` timed its final database and read its sign-off reports for power and IR drop. The BIST figures come from the RTL, which has not changed since that run. Figures that involve the SRAM macros rest on their abstract, typical-only views and are estimates.
+Every figure below comes from run signoff_r02, the whole ``make signoff`` from a clean checkout recorded at commit fbae4a3 (its detailed route is run route_r07). ``make analysis`` timed its final database and read its sign-off reports for power and IR drop. The BIST figures come from the RTL, which has not changed since that run. Run signoff_r03, at commit ab5ac9f, rebuilt the layout with the same RTL and the later flow, and ``make analysis`` has not been run on it, so its timing, power and IR figures are not repeated here. Its own sign-off figures differ: setup -23.3 ps at 3 endpoints, hold +0.1 ps at worst and 62 slew pins at SS (see the README). Figures that involve the SRAM macros rest on their abstract, typical-only views and are estimates.
 
 Running the analyses
 ====================

@@ -24,3 +24,5 @@ eco_r02_full_repair,c6bab37,detailed route (ECO trial),5.3,0.0,8.1,,,43002,,,,ro
 cts_r02_fitted_estimates,c6bab37,clock tree,-9.9,-28.6,-13.8,,,43002,,78563,18.2,route_r07's placement; fitted wire estimates; macro clocks fed by arrival within 22.1 ps (SS) and 13.6 ps (FF); hold repair capped at 847 buffers
 grt_r01_repair_at_global_route,c6bab37,global route,-19.1,-222.5,-1.0,0,,43002,,79630,18.1,repair on global-route parasitics (+25.1 ps and hold +2.2 ps) then a fresh global route; 24 setup endpoints; hot-spot bin usage unchanged
 route_r08_first_passes,c6bab37,detailed route (third pass),,,,0,4801,43002,,79630,18.1,grt_r01 routed with no pass cap: 32526 5757 4801 markers after passes 1 to 3 (23 23 16 min on 10 threads); hot bin 343 and 340 against 524 and 578; stopped by hand
+route_r09_clean_checkout,c6bab37,detailed route (eighth pass),-52.9,-502.7,0.1,0,0,43002,,79656,18.1,rebuilt from a clean checkout of ab5ac9f with fitted estimates and repair at global route; 31945 6027 4713 124 9 5 5 0 violations after passes 1 to 8 in 4711 s on 12 threads; hot bin 366 416 3 0 with its usage unchanged (M2 95.2%)
+signoff_r03_clean_checkout,c6bab37,final (whole sign-off),-23.3,-58.4,0.1,0,0,43002,10337,79656,18.2,whole make signoff from a clean checkout in 4 h 18 min on 12 threads; ECO of 67 threshold-voltage swaps; routing DRC LVS and hold clean; setup 3 endpoints; 62 slew pins at SS; macro clocks within 19.2 ps (SS) and 12.1 ps (FF)
