@@ -26,3 +26,4 @@ grt_r01_repair_at_global_route,c6bab37,global route,-19.1,-222.5,-1.0,0,,43002,,
 route_r08_first_passes,c6bab37,detailed route (third pass),,,,0,4801,43002,,79630,18.1,grt_r01 routed with no pass cap: 32526 5757 4801 markers after passes 1 to 3 (23 23 16 min on 10 threads); hot bin 343 and 340 against 524 and 578; stopped by hand
 route_r09_clean_checkout,c6bab37,detailed route (eighth pass),-52.9,-502.7,0.1,0,0,43002,,79656,18.1,rebuilt from a clean checkout of ab5ac9f with fitted estimates and repair at global route; 31945 6027 4713 124 9 5 5 0 violations after passes 1 to 8 in 4711 s on 12 threads; hot bin 366 416 3 0 with its usage unchanged (M2 95.2%)
 signoff_r03_clean_checkout,c6bab37,final (whole sign-off),-23.3,-58.4,0.1,0,0,43002,10337,79656,18.2,whole make signoff from a clean checkout in 4 h 18 min on 12 threads; ECO of 67 threshold-voltage swaps; routing DRC LVS and hold clean; setup 3 endpoints; 62 slew pins at SS; macro clocks within 19.2 ps (SS) and 12.1 ps (FF)
+placement_r01_line_array_screen,c6bab37,global route (trial),-25.9,-374.1,-6.1,0,,43002,,80115,18.1,grt_r01's netlist with a 50% placement screen over the middle of the tracker's line-register array (3 threads); hot bin M2 M4 M6 at 83.3 74.1 68.3% against 95.2 92.0 90.4%; setup 6.8 ps and hold 5.1 ps worse than grt_r01; not adopted since signoff_r03 routed clean without it
