@@ -2,14 +2,17 @@ ECO by repair on the extracted wires and a second route
 =======================================================
 
 This run took run signoff_r03's routed database (its route stage, run
-route_r09) through the new ECO stage, ``flow/eco.tcl``, on 12 threads pinned
-to 12 cores, in a separate build folder: repair of slew, setup and hold on
+route_r09) through a trial ECO, ``scripts/eco_reroute.tcl`` in place of the
+flow's ECO stage, on 12 threads pinned to 12 cores, in a separate build
+folder: repair of slew, setup and hold on
 the extracted wires, legalisation of the new and resized cells with every
 other cell locked, a fresh global route and a whole detailed route of the
 changed placement, extraction, and threshold-voltage swaps for what the new
-wires lost. The stage took 6,393 s, 77 minutes of it in the detailed
-router. A second stage, ``flow/eco_patch.tcl``, then took the last slew and
-hold misses by swaps alone (391 s).
+wires lost. It took 6,393 s, 77 minutes of it in the detailed router. A
+second script, ``scripts/eco_patch.tcl``, then took the last slew and hold
+misses by swaps alone (391 s). The timing closed at sign-off, but the
+database had lost the router's patches, and routing, DRC and LVS failed
+(see the last section). The flow keeps run signoff_r03's ECO.
 
 Why the design is routed again
 ------------------------------
@@ -22,10 +25,10 @@ markers at 80% of the die after 20 minutes, as in eco_r02's third try with
 2,497 nets, so the run was stopped. Whatever the router does with a
 database whose other nets keep their wires but lose their guides, it does
 not route a small change cleanly here, and the cause is still not found.
-The ECO stage therefore routes the whole design again from the repaired
+The trial therefore routes the whole design again from the repaired
 placement, which is the path that the routing stages take and that
 converged in run route_r09. The other nets' wires are not kept, so a later
-metal-only ECO cannot be built on this stage.
+metal-only ECO could not be built on it.
 
 Results
 -------
@@ -66,8 +69,8 @@ pass   markers   minutes
 
 Peak memory was 35.2 GB. The repair's estimate missed the routed wires by
 up to 31 ps of setup and 11 ps of hold on a few paths, and raised 6 pins
-of one tracker net to 327 ps. The swaps of the ECO stage took setup back
-to the two paths below. The patch stage sped up the driver of that net
+of one tracker net to 327 ps. The trial's own swaps took setup back
+to the two paths below. The patch script sped up the driver of that net
 (``u_tracker/_15272_``, NAND2x1 from L to SL) and the clock buffer of
 set half 1's replacement macro (``clkbuf_macro_17``, BUFx10 from L to SL),
 whose write enable missed hold by 3.2 ps.
@@ -99,12 +102,65 @@ worst hold endpoints after the patch (fast)                              slack
 ``u_tracker/g_entry[23].kind_q[1]`` scan input                           +4.9 ps
 =======================================================================  =======
 
-The setup endpoints are read from the ECO stage's database with the
+The setup endpoints are read from the trial's database with the
 route's extraction and the hold endpoints after the patch; both come from
-sessions run beside the stages and not kept. One run of the patch stage
+sessions run beside the stages and not kept. One run of the patch script
 ended with exit status 1 after writing its database and reports, with no
 error in its log; run again with a closing progress line added, it ended
 with status 0 and the same swaps and figures. The cause was not found.
 
-The stage's databases were copied into the build folder of run
-signoff_r03 as the ECO and patch stages of run signoff_r04.
+Sign-off of the result (run signoff_r04)
+----------------------------------------
+
+The two databases were copied into the build folder of run signoff_r03,
+in place of its ECO stage, and ``make signoff SIGNOFF_ARGS=--record
+FLOW_THREADS=12 SIGNOFF_JOBS=10`` was run there at commit a7a65da, with
+the stages through the detailed route kept from run signoff_r03 (their
+input hashes were unchanged). Filler, GDS and views took 41 minutes and
+``signoff run`` 36 minutes. The verdict was ``SIGNOFF FAIL``, 25 checks
+passed, routing, DRC and LVS failed and mutants open::
+
+   PASS  electrical   19 of 19 items passed, 1030 s
+   PASS  slack        54 of 54 items passed, 1039 s
+   FAIL  lvs          6 of 7 items passed, 639 s
+   FAIL  drc          2 of 8 items passed, 1962 s
+   FAIL  routing      5 of 21 items passed, 2603 s
+   SIGNOFF FAIL kilgore_rfo (not signed off): 25 passed; failed: routing, drc, lvs; open: mutants
+
+=====================  ================  ================
+figure                 signoff_r03       signoff_r04
+=====================  ================  ================
+setup slack (SS)       -23.3 ps          +3.5 ps
+hold slack             +0.1 ps           +0.3 ps
+slew pins over limit   62                0
+router rule checks     0                 37,786
+wire length            814,084 um        812,908 um
+cell area              10,337.3 um2      10,371.2 um2
+power                  101.8 mW          101.8 mW
+=====================  ================  ================
+
+The rule violations were 20,314 M2 minimum area, 9,388 M3 and 2,029 M4
+corner spacing, 1,917 to 15 minimum area on M3 to M6, and a few end-of-line
+and spacing items; the DRC deck found the same kinds (21,457 V1 enclosures
+by M2, 3,117 M3 and 481 M2 corner spacings, 9 V1 spacings, 2 M4 spacings),
+and the GDS lacked 5 M2 shapes of the database. The router had reported no
+marker. The final DEF held no patch rectangle in its routing, where that of
+run signoff_r02 held 145,545.
+
+The cause was found afterwards on run route_r09's database: read, written
+as DEF, extracted, and written again, its routing went from 142,864 patch
+rectangles to none, and from 2,004,641 path segments to 225,060.
+``extract_parasitics`` rewrites every wire of the database that it
+extracts. The flow's own ECO writes a copy read afresh from disk, so it
+never met this, but the trial wrote its routes after the extraction.
+``scripts/eco_reroute.tcl`` now writes them before it, and
+``scripts/eco_patch.tcl`` applies its swaps to a copy read afresh; neither
+fix has been through a route and sign-off yet. runs/signoff.csv stays that
+of run signoff_r03, whose flow is the committed one.
+
+The fixed patch script was run once on run signoff_r03's own ECO database
+(12 threads, 6 minutes). It made 6 swaps, took the slew misses from 62 to
+36 pins at the slow corner and could not mend the setup miss of 23.3 ps,
+whose path is SL throughout. Its database, written from the copy read
+afresh, is the size of its input (142.6 MB, against 199.9 MB for one
+written after the extraction). It was not signed off.

@@ -27,4 +27,5 @@ route_r08_first_passes,c6bab37,detailed route (third pass),,,,0,4801,43002,,7963
 route_r09_clean_checkout,c6bab37,detailed route (eighth pass),-52.9,-502.7,0.1,0,0,43002,,79656,18.1,rebuilt from a clean checkout of ab5ac9f with fitted estimates and repair at global route; 31945 6027 4713 124 9 5 5 0 violations after passes 1 to 8 in 4711 s on 12 threads; hot bin 366 416 3 0 with its usage unchanged (M2 95.2%)
 signoff_r03_clean_checkout,c6bab37,final (whole sign-off),-23.3,-58.4,0.1,0,0,43002,10337,79656,18.2,whole make signoff from a clean checkout in 4 h 18 min on 12 threads; ECO of 67 threshold-voltage swaps; routing DRC LVS and hold clean; setup 3 endpoints; 62 slew pins at SS; macro clocks within 19.2 ps (SS) and 12.1 ps (FF)
 placement_r01_line_array_screen,c6bab37,global route (trial),-25.9,-374.1,-6.1,0,,43002,,80115,18.1,grt_r01's netlist with a 50% placement screen over the middle of the tracker's line-register array (3 threads); hot bin M2 M4 M6 at 83.3 74.1 68.3% against 95.2 92.0 90.4%; setup 6.8 ps and hold 5.1 ps worse than grt_r01; not adopted since signoff_r03 routed clean without it
-eco_r03_repair_and_reroute,c6bab37,ECO and patch on route_r09,-3.9,-7.2,0.3,0,0,43002,,79897,18.2,repair on the extracted wires (145 slew buffers; 134 resized and 28 buffers for setup; 2 hold buffers) then a fresh global route and whole detailed route (32013 5888 4731 139 2 1 1 0 markers; 77 min; 35.2 GB) in 6393 s on 12 threads; rerouted -26.3 ps hold -3.2 ps 6 slew pins; 3 swaps in the stage and 2 in the patch; setup misses left only on bist_mode input paths which every sign-off mode holds constant; an incremental route of 15 patch nets reached 3.4 million markers and was stopped
+eco_r03_repair_and_reroute,c6bab37,ECO and patch on route_r09,-3.9,-7.2,0.3,0,0,43002,,79897,18.2,repair on the extracted wires (145 slew buffers; 134 resized and 28 buffers for setup; 2 hold buffers) then a fresh global route and whole detailed route (32013 5888 4731 139 2 1 1 0 markers; 77 min; 35.2 GB) in 6393 s on 12 threads; rerouted -26.3 ps hold -3.2 ps 6 slew pins; 3 swaps in the stage and 2 in the patch; setup misses left only on bist_mode input paths which every sign-off mode holds constant; an incremental route of 15 patch nets reached 3.4 million markers and was stopped; routes written after extraction lost the router's patches
+signoff_r04_eco_trial,c6bab37,final (sign-off of eco_r03),3.5,0,0.3,0,37786,43002,10371,79897,18.2,make signoff at a7a65da in signoff_r03's build folder with eco_r03's databases in place of the ECO stage; SIGNOFF FAIL 25 passed; slack electrical hold pass; routing DRC LVS fail since the database lost the router's 142864 patch rectangles to extraction before it was written; flow keeps signoff_r03's ECO

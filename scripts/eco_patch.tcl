@@ -53,6 +53,7 @@ proc try_swap {inst to measure} {
   if {$measure_after > $measure_before && $setup_after >= min($setup_before, 0.0) - 1e-3
       && $hold_after >= min($hold_before, 0.0) - 1e-3} {
     utl::info FLW 922 [format "%s: %s to %s" [$inst getName] [$old getName] [$master getName]]
+    dict set ::kept [$inst getName] [$master getName]
     return 1
   }
   $inst swapMaster $old
@@ -68,6 +69,7 @@ proc endpoint_hold {pin} {
 }
 
 report_state 921 "routed"
+set kept {}
 set wires_before 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { incr wires_before }
@@ -89,7 +91,10 @@ foreach line [split [read [open $report]] "\n"] {
   }
 }
 foreach name [dict keys $drivers] {
-  incr swaps [try_swap [$block findInst $name] SL {expr {-[sta::max_slew_violation_count]}}]
+  # Skip hierarchical pins, whose cell is a module
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  incr swaps [try_swap $inst SL {expr {-[sta::max_slew_violation_count]}}]
 }
 
 # Speed up the cells of each setup miss, from its endpoint back
@@ -134,7 +139,7 @@ for {set round 0} {$round < 20 && [worst_slack -min] < 0} {incr round} {
   if {!$mended} {
     foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {[try_swap $inst SL $measure]} { set mended 1 }
+      if {$inst ne "NULL" && [try_swap $inst SL $measure]} { set mended 1 }
     }
   }
   if {!$mended} {
@@ -154,7 +159,20 @@ foreach net [$block getNets] {
 if {$wires_after != $wires_before} {
   utl::error FLW 926 "the swaps changed the wires: $wires_before routed nets before, $wires_after after"
 }
-write_db build/flow/eco_patch/kilgore_rfo.odb
+# Apply the swaps to a copy of the database read afresh. The extraction
+# above rewrote the wires of this session's copy and dropped the router's
+# patches.
+set eco_db [odb::dbDatabase_create]
+odb::read_db $eco_db $flow_input
+set eco_block [[$eco_db getChip] getBlock]
+dict for {name master_name} $kept {
+  set inst [$eco_block findInst $name]
+  set master [$eco_db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+    utl::error FLW 928 "the swap of $name to $master_name failed on the copy"
+  }
+}
+odb::write_db $eco_db build/flow/eco_patch/kilgore_rfo.odb
 
 # Report by stage on the extracted wires
 source flow/report_timing.tcl
