@@ -362,7 +362,7 @@ The block is judged by ``make signoff``, which builds the flow and the views, ru
    * - electrical
      - 62 pins over the 320 ps slew limit at SS, from the routed wires
 
-Routing, DRC (on the deck's sample of 89 of 442 windows), LVS and hold were clean, the project's own checks passed (scan shift, four-state, every target including the macro clock window at both corners), and the hand-off views passed their own checks at both corners. None of the misses is waived. Treat the views as those of a block that is not signed off.
+Routing, DRC (on the deck's sample of 89 of 442 windows), LVS and hold were clean, the project's own checks passed (scan shift, four-state, every target including the macro clock window at both corners), and the hand-off views passed their own checks at both corners. None of the misses is waived. Treat the views as those of a block that is not signed off. A trial ECO that repairs on the extracted wires and routes the design again met setup, hold and slew at sign-off (run signoff_r04), but its database had lost the router's patches and failed routing, DRC and LVS, so it is not part of the flow and none of its views is committed.
 
 Views from the final database
 =============================
