@@ -1,4 +1,4 @@
-# kilgore_rfo ECO trial: repair on the extracted wires and a second route
+# kilgore_rfo ECO: repair on the extracted wires and a second route
 
 set ::clock_tree_built 1
 set flow_input build/flow/route/kilgore_rfo.odb

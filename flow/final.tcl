@@ -1,7 +1,7 @@
 # kilgore_rfo filler and final views
 
 set ::clock_tree_built 1
-set flow_input build/flow/eco/kilgore_rfo.odb
+set flow_input build/flow/eco_patch/kilgore_rfo.odb
 source flow/load.tcl
 
 # Fill every gap in the rows, decap first

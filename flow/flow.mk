@@ -38,7 +38,7 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-.PHONY: flow_force synth floorplan power scan place_global place cts grt route eco final gds flow_ci check_floorplan test_check_floorplan early timing_modes test_check_modes check_placed test_route_watch
+.PHONY: flow_force synth floorplan power scan place_global place cts grt route eco eco_patch final gds flow_ci check_floorplan test_check_floorplan early timing_modes test_check_modes check_placed test_route_watch
 flow_force:
 
 $(FLOW_BUILD)/synth/inputs.sha: flow_force
@@ -73,8 +73,9 @@ $(eval $(call flow_stage,place,place_global,flow/place.tcl flow/report_timing.tc
 $(eval $(call flow_stage,cts,place,flow/cts.tcl flow/port_clocks.tcl flow/macro_clocks.tcl flow/report_timing.tcl,kilgore_rfo.odb))
 $(eval $(call flow_stage,grt,cts,flow/grt.tcl flow/report_timing.tcl,kilgore_rfo.odb))
 $(eval $(call flow_stage,route,grt,flow/route.tcl flow/route_watch.py,kilgore_rfo.odb))
-$(eval $(call flow_stage,eco,route,flow/eco.tcl flow/report_timing.tcl $(wildcard constraints/kilgore_rfo_*.sdc),kilgore_rfo.odb))
-$(eval $(call flow_stage,final,eco,flow/final.tcl,kilgore_rfo.odb))
+$(eval $(call flow_stage,eco,route,flow/eco.tcl flow/route_watch.py flow/report_timing.tcl $(wildcard constraints/kilgore_rfo_*.sdc),kilgore_rfo.odb))
+$(eval $(call flow_stage,eco_patch,eco,flow/eco_patch.tcl flow/report_timing.tcl,kilgore_rfo.odb))
+$(eval $(call flow_stage,final,eco_patch,flow/final.tcl,kilgore_rfo.odb))
 
 # Stream the GDS from the final DEF with the platform's layer map. The
 # flow's KLayout technology finds the LEFs relative to the DEF's folder,
