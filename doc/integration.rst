@@ -84,7 +84,7 @@ Every signal pin lies on the die edge, within the band between the macro rows on
 
 ``VDD`` and ``VSS`` are 12 straps each on M9, 1.6 um wide and running south to north over the full height. Each 21.6 um of width holds one ``VSS`` strap and, 3.2 um east of it, one ``VDD`` strap. Connect them from above. M8 carries the block's own mesh below them and has no pins.
 
-The exact pin coordinates are in ``kilgore_rfo_pins.tsv``. On the final databases of runs signoff_r02 and signoff_r03 (254.556 by 169.830 um, the pin table unchanged between them) the west pins span y = 45.1 to 125.4 um, the east pins y = 45.1 to 103.7 um and the south pins x = 123.9 to 137.0 um.
+The exact pin coordinates are in ``kilgore_rfo_pins.tsv``. On the final databases of runs signoff_r02, signoff_r03 and signoff_r05 (254.556 by 169.830 um, the pin table unchanged between them) the west pins span y = 45.1 to 125.4 um, the east pins y = 45.1 to 103.7 um and the south pins x = 123.9 to 137.0 um.
 
 Macros
 ======
@@ -186,7 +186,7 @@ Clock
 
 ``clk`` enters on M5 at the middle of the south pin gap. It drives a tree of BUFx12 and BUFx8 buffers over the registers and the tracker's clock gates, and each macro's clock pin has a buffer of its own off that tree (see the specification's clock tree section).
 
-The latency from the ``clk`` pin, without a driver on it, was first measured by ``make views`` on the database of run cts_r01 (clock tree stage, trial outline, parasitics estimated from placement), which gave the table below. On the final database of run signoff_r02, with extracted parasitics, the mean register arrival was 271.6 ps at the slow corner and 170.9 ps at the fast corner. On that of run signoff_r03 the target checks, on their own extraction of the routed nets, read 303.5 ps at the slow corner (registers 281.8 to 336.9 ps) and 182.1 ps at the fast corner (169.3 to 204.2 ps), and the macro clock pins lie within 19.2 ps and 12.1 ps of those means. The model's tree path range was not read again from that run.
+The latency from the ``clk`` pin, without a driver on it, was first measured by ``make views`` on the database of run cts_r01 (clock tree stage, trial outline, parasitics estimated from placement), which gave the table below. On the final database of run signoff_r02, with extracted parasitics, the mean register arrival was 271.6 ps at the slow corner and 170.9 ps at the fast corner. On that of run signoff_r03 the target checks, on their own extraction of the routed nets, read 303.5 ps at the slow corner (registers 281.8 to 336.9 ps) and 182.1 ps at the fast corner (169.3 to 204.2 ps), and the macro clock pins lie within 19.2 ps and 12.1 ps of those means. On that of run signoff_r05 they read 304.4 ps (284.6 to 335.5 ps) and 182.9 ps (171.8 to 204.1 ps), with the macro clock pins within 17.8 ps and 12.9 ps. The model's tree path range was not read again from those runs.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +266,7 @@ Scan
 
 Every flop is a scan flop (SDFH), the collars' flops included, on eight chains from ``scan_in[i]`` to ``scan_out[i]`` on the south edge. ``scan_en`` selects shift and opens the clock gates, and ``test_mode`` holds every macro's write enable low, so that shift and capture never write a macro. Shift at 100 MHz.
 
-The flop has only an inverted output, so every flop inverts the bit that it passes on, and the stitching records the inversions of each chain. In the stitching of runs signoff_r02 and signoff_r03, seven chains hold 1,025 flops, so a bit shifted in at ``scan_in[i]`` leaves ``scan_out[i]`` inverted, and chain 7 holds 1,026 flops and passes it true. Within a chain, the flop at position k (from 1 at ``scan_in``) holds the bit inverted k - 1 times. ``kilgore_rfo_scan_chains.tsv`` gives each chain's length, inversions and output polarity, and ``kilgore_rfo_scan_order.txt`` its flops in order.
+The flop has only an inverted output, so every flop inverts the bit that it passes on, and the stitching records the inversions of each chain. In the stitching of runs signoff_r02, signoff_r03 and signoff_r05, seven chains hold 1,025 flops, so a bit shifted in at ``scan_in[i]`` leaves ``scan_out[i]`` inverted, and chain 7 holds 1,026 flops and passes it true. Within a chain, the flop at position k (from 1 at ``scan_in``) holds the bit inverted k - 1 times. ``kilgore_rfo_scan_chains.tsv`` gives each chain's length, inversions and output polarity, and ``kilgore_rfo_scan_order.txt`` its flops in order.
 
 Memory BIST
 ===========
@@ -341,14 +341,14 @@ The resolved SDC of each mode was also read once by hand in OpenSTA, with the lo
 Power and IR drop
 =================
 
-Sign-off's power check ran the bench's functional workload on the final netlist of run signoff_r02 with extracted parasitics at TT. The block draws 102.0 mW: 83.1 mW in the macros, 8.2 mW in the clock tree, 7.5 mW in the registers and 3.3 mW in the logic. Of the macro figure, 47.9 mW is the kit's flat Liberty figure, charged whether a macro is accessed or not, and 35.2 mW is the requirements' estimate (2.0 mW for each 256x64 macro and 0.8 mW for each smaller one), so budget with the 102.0 mW as an upper estimate. The 24 slices draw about 2.45 W on the die. Run signoff_r03 read 101.8 mW on the same workload; its split was not read again.
+Sign-off's power check ran the bench's functional workload on the final netlist of run signoff_r05 with extracted parasitics at TT. The block draws 101.8 mW: 83.1 mW in the macros, 7.9 mW in the clock tree, 7.5 mW in the registers and 3.4 mW in the logic. Of the macro figure, 47.9 mW is the kit's flat Liberty figure, charged whether a macro is accessed or not, and 35.2 mW is the requirements' estimate (2.0 mW for each 256x64 macro and 0.8 mW for each smaller one), so budget with the 101.8 mW as an upper estimate. The 24 slices draw about 2.44 W on the die. Runs signoff_r02 and signoff_r03 read 102.0 mW and 101.8 mW on the same workload.
 
-The static IR check fed each rail over its 12 straps on M9 at that power. The worst drop is 13.0 mV (1.86%) on ``VDD`` at the hint queue macro and 16.0 mV (2.28%) on ``VSS`` at the tracker payload macro, both at the west end of a macro row, against the limit of 2.5%. Run signoff_r03 read the same drops at the same macros (13 mV and 15.9 mV). Your mesh and bumps above M9 come on top. "kilgore_rfo analyses" gives the split, the workload and the worst nodes, and ``make analysis`` reproduces them on any run.
+The static IR check fed each rail over its 12 straps on M9 at that power. The worst drop is 13.0 mV (1.86%) on ``VDD`` at the hint queue macro and 16.0 mV (2.28%) on ``VSS`` at the tracker payload macro, both at the west end of a macro row, against the limit of 2.5% (run signoff_r02). Runs signoff_r03 and signoff_r05 read the same drops at the same macros (13 mV and 15.9 mV). Your mesh and bumps above M9 come on top. "kilgore_rfo analyses" gives the split, the workload and the worst nodes, and ``make analysis`` reproduces them on any run.
 
 Sign-off status
 ===============
 
-The block is judged by ``make signoff``, which builds the flow and the views, runs ``signoff run signoff/kilgore_rfo.toml`` over every check in the functional, BIST and shift modes at both corners, and then the scan shift simulation, the four-state simulation and the target checks. Only ``SIGNOFF PASS`` signs the block off. The last whole run, signoff_r03, ended ``SIGNOFF OPEN`` with 26 checks passed once the rows that had nothing left to fail were taken out of signoff/pending. Every miss stands there with its figure. These were open on that run:
+The block is judged by ``make signoff``, which builds the flow and the views, runs ``signoff run signoff/kilgore_rfo.toml`` over every check in the functional, BIST and shift modes at both corners, and then the scan shift simulation, the four-state simulation and the target checks. Only ``SIGNOFF PASS`` signs the block off. The last run, signoff_r05, took run signoff_r03's routed database (the stages before it unchanged) through the flow's ECO, which repairs on the extracted wires and routes the design again, and its swap patch, then filler, the GDS, the views and the sign-off. It ended ``SIGNOFF OPEN`` with 28 checks passed and one open, which stands in signoff/pending with its figure and is not waived:
 
 .. list-table::
    :header-rows: 1
@@ -356,15 +356,11 @@ The block is judged by ``make signoff``, which builds the flow and the views, ru
    * - Check
      - Miss
    * - mutants
-     - 25 of 30 drawn mutants caught, against a bar of 26. Four survivors changed no port in any bench run of a probe, and the sign-off refuses a bench that observes the macro pins, where one of them shows. Two mutants change outcome from run to run on the same RTL and bench (see signoff/pending).
-   * - slack
-     - setup 23.3 ps at 3 of 17,764 endpoints at SS, from ``u_llc_if/valid[7]`` to the address pins of ways 0 and 5 of set half 0
-   * - electrical
-     - 62 pins over the 320 ps slew limit at SS, from the routed wires
+     - 25 of 30 drawn mutants caught, against a bar of 26. Four survivors changed no port in any bench run of a probe, and the sign-off refuses a bench that observes the macro pins, where one of them shows. The equivalence proof of one mutant ends within its time limit in some runs and not in others, which changes which mutant is drawn in its place but not the score (see signoff/pending).
 
-Routing, DRC (on the deck's sample of 89 of 442 windows), LVS and hold were clean, the project's own checks passed (scan shift, four-state, every target including the macro clock window at both corners), and the hand-off views passed their own checks at both corners. None of the misses is waived. Treat the views as those of a block that is not signed off. A trial ECO that repairs on the extracted wires and routes the design again met setup, hold and slew at sign-off (run signoff_r04), but its database had lost the router's patches and failed routing, DRC and LVS, so it is not part of the flow and none of its views is committed.
+Setup (+3.5 ps at SS), hold (+0.3 ps), slew (no pin over, worst 300 ps), routing, DRC (on the deck's sample of 89 of 442 windows), LVS, power and IR passed, the project's own checks passed (scan shift, four-state, every target including the clock windows at both corners), and the hand-off views passed their own checks at both corners. The whole chain from a clean checkout with this flow has not yet been run to its verdict; the last whole run, signoff_r03, ended with setup (-23.3 ps) and slew (62 pins) open under the earlier ECO of swaps alone. Treat the views as those of a block that is not signed off.
 
 Views from the final database
 =============================
 
-``make views`` ran on the final database and GDS of run signoff_r03, inside its ``make signoff``, in 34 minutes. Every view was written. The abstract check passed at both corners with the same pin counts as above. With the output arcs timed again, both models pass their check: the largest clock-to-output difference is 0.2 ps at the slow corner and 0.1 ps at the fast corner (both at ``scan_out[6]``). On run signoff_r02, with the writer's tables alone, the slow model passed at 4.8 ps and the fast model failed at ``ahb_hrdata[17]`` (239.7 ps against 245.4 ps). The GDS of run signoff_r03 has the SHA-256 checksum ``27b453a1f4f02e090f240aae848571bdd8062f8ad4e37b3ae80fe34b3b67b84d``.
+``make views`` ran on the final database and GDS of run signoff_r05 in about 40 minutes, before its ``make signoff``, which found them up to date. Every view was written. The abstract check passed at both corners with the same pin counts as above. With the output arcs timed again, both models pass their check: the largest clock-to-output difference is 0.1 ps at the slow corner (``ahb_hrdata[9]``) and 0.1 ps at the fast corner (``ahb_hrdata[10]``); on run signoff_r03 it was 0.2 and 0.1 ps. On run signoff_r02, with the writer's tables alone, the slow model passed at 4.8 ps and the fast model failed at ``ahb_hrdata[17]`` (239.7 ps against 245.4 ps). The GDS of run signoff_r05 has the SHA-256 checksum ``e3586000a94d402898a5fa62542a15f290b52eb950c72d420f53e5fd59db9006``.

@@ -29,3 +29,5 @@ signoff_r03_clean_checkout,c6bab37,final (whole sign-off),-23.3,-58.4,0.1,0,0,43
 placement_r01_line_array_screen,c6bab37,global route (trial),-25.9,-374.1,-6.1,0,,43002,,80115,18.1,grt_r01's netlist with a 50% placement screen over the middle of the tracker's line-register array (3 threads); hot bin M2 M4 M6 at 83.3 74.1 68.3% against 95.2 92.0 90.4%; setup 6.8 ps and hold 5.1 ps worse than grt_r01; not adopted since signoff_r03 routed clean without it
 eco_r03_repair_and_reroute,c6bab37,ECO and patch on route_r09,-3.9,-7.2,0.3,0,0,43002,,79897,18.2,repair on the extracted wires (145 slew buffers; 134 resized and 28 buffers for setup; 2 hold buffers) then a fresh global route and whole detailed route (32013 5888 4731 139 2 1 1 0 markers; 77 min; 35.2 GB) in 6393 s on 12 threads; rerouted -26.3 ps hold -3.2 ps 6 slew pins; 3 swaps in the stage and 2 in the patch; setup misses left only on bist_mode input paths which every sign-off mode holds constant; an incremental route of 15 patch nets reached 3.4 million markers and was stopped; routes written after extraction lost the router's patches
 signoff_r04_eco_trial,c6bab37,final (sign-off of eco_r03),3.5,0,0.3,0,37786,43002,10371,79897,18.2,make signoff at a7a65da in signoff_r03's build folder with eco_r03's databases in place of the ECO stage; SIGNOFF FAIL 25 passed; slack electrical hold pass; routing DRC LVS fail since the database lost the router's 142864 patch rectangles to extraction before it was written; flow keeps signoff_r03's ECO
+eco_r04_flow_eco,c6bab37,ECO and patch on route_r09 (flow),-3.9,-7.2,0.3,0,0,43002,,79897,18.2,the flow's ECO stage (repair on the extracted wires then a fresh global route and whole detailed route: 32013 5888 4731 139 2 1 1 0 markers; 80.7 min; 35.5 GB) in 6560 s and the eco_patch stage (2 swaps) in 445 s on 12 threads; same figures as the trial eco_r03; setup misses left only on bist_mode input paths which every sign-off mode holds constant; routes written before extraction
+signoff_r05_eco_in_flow,c6bab37,final (sign-off of eco_r04),3.5,0,0.3,0,0,43002,10371,79897,18.2,make signoff --record at ab356db in signoff_r03's build folder with stages through route_r09 kept; SIGNOFF OPEN 28 passed; only mutants open (25 of 30); routing DRC LVS slack hold electrical pass; own checks pass (macros 17.8/12.9 ps; port registers 25.5/19.1 ps); 101.8 mW; IR 2.28% VSS
