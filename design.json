@@ -56,7 +56,7 @@
       "+test=ecc",
       "+test=reset +seed=3",
       "+test=bist",
-      "+test=bist_faults +bist_fault_0=sa1:g_half[0].g_way[3].u_way:17:5 +bist_fault_1=tf_down:g_half[1].u_replacement:100:9 +bist_fault_2=cf_words:u_payload:10:3:11:4:1 +bist_fault_3=cf_bits:g_half[1].g_way[6].u_way:200:12:40 +bist_expect=A4008",
+      "+test=bist_faults +bist_fault_0=sa1:g_half[0].g_way[3].u_way:17:5 +bist_fault_1=tf_down:g_half[1].u_replacement:100:9 +bist_fault_2=cf_words:u_payload:10:3:11:4:1 +bist_fault_3=cf_bits:g_half[1].g_way[6].u_way:200:12:40 +bist_fault_4=sa1:u_filter:37:5@19000 +bist_fault_5=sa0:u_hint_queue:21:50@19000 +bist_expect=EFF08",
       "+test=random +seed=1",
       "+test=random +seed=2 +per_line=5"
     ]

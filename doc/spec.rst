@@ -373,7 +373,8 @@ while ``test_mode`` is low.
 Macros and groups
 ~~~~~~~~~~~~~~~~~
 
-The macros are tested in two groups, one after the other. All macros of a group run in lock
+The macros are tested in two groups, one after the other, group 0 first. Only the macros of the
+active group are enabled. All macros of a group run in lock
 step over 256 rows, and a 64-row macro ignores the rows from 64 upward. A group never holds
 more 256x64 macros than one lookup reads.
 
@@ -469,12 +470,14 @@ word that it pipelined alongside.
 Fault planting in simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The simulation models in ``models/`` take up to four faults per run from plusargs, each in the
+The simulation models in ``models/`` take up to six faults per run from plusargs, each in the
 macros whose instance path matches a given part of the path. The syntax is at the top of each
 model. For example, ``+bist_fault_0=cf_bits:g_filter[2].u_sram:10:6:7`` makes a falling write
 of bit 6 of word 10 pull bit 7 of that word to 0 in the matching macro. The kinds are ``sa0``,
 ``sa1``, ``tf_up``, ``tf_down``, ``cf_words`` and ``cf_bits``. Without these plusargs the models
-are fault-free. A model's read data holds its last value until the next read.
+are fault-free. A suffix ``@<edges>`` makes a fault act only after that many rising edges of the
+macro's clock from the start of simulation, so a fault can appear while one group marches and
+show which macros march in it. A model's read data holds its last value until the next read.
 
 
 Scan

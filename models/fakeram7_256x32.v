@@ -1,12 +1,14 @@
 // fakeram7_256x32 simulation model, rd_out holds between reads
 
-// Fault planting, at most four per run, one plusarg each (n = 0 to 3):
+// Fault planting, at most six per run, one plusarg each (n = 0 to 5):
 //   +bist_fault_<n>=sa0:<path>:<word>:<bit>        bit stuck at 0 (sa1: at 1)
 //   +bist_fault_<n>=tf_up:<path>:<word>:<bit>      bit can't rise (tf_down: can't fall)
 //   +bist_fault_<n>=cf_words:<path>:<word>:<bit>:<word2>:<bit2>:<value>
 //                                                  a write that raises the first bit forces the second to value
 //   +bist_fault_<n>=cf_bits:<path>:<word>:<bit>:<bit2>
 //                                                  a write that lowers bit of word forces bit2 of that word to 0
+//   +bist_fault_<n>=<fault>@<edges>                the fault acts only after <edges> rising edges of clk,
+//                                                  counted from the start of the simulation
 // <path> is any part of the instance path (%m) that ends at a name boundary,
 // such as the name of the wrapper instance. Every instance that matches takes the fault.
 module fakeram7_256x32 (
@@ -32,12 +34,14 @@ module fakeram7_256x32 (
 
   string instance_path;
   int fault_count = 0;
-  int fault_kind [4];
-  int fault_word [4];
-  int fault_bit [4];
-  int fault_word2 [4];
-  int fault_bit2 [4];
-  int fault_value [4];
+  int fault_kind [6];
+  int fault_word [6];
+  int fault_bit [6];
+  int fault_word2 [6];
+  int fault_bit2 [6];
+  int fault_value [6];
+  longint fault_start [6];
+  longint edge_count;
 
   // Match a path part that ends at a name boundary
   function automatic bit path_matches(string path, string part);
@@ -65,6 +69,24 @@ module fakeram7_256x32 (
     int count;
     int code;
     int needed;
+    longint start;
+
+    // Split off the edge count after which the fault acts
+    start = 0;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == "@") begin
+        if (i + 1 == text.len())
+          $fatal(1, "%s: malformed fault '%s'", instance_path, text);
+        for (int j = i + 1; j < text.len(); j++) begin
+          if (text[j] < "0" || text[j] > "9")
+            $fatal(1, "%s: malformed fault '%s'", instance_path, text);
+          start = start * 10 + longint'(text[j] - "0");
+        end
+        text = text.substr(0, i - 1);
+        break;
+      end
+    end
+
     // Count the fields here, because simulators disagree on what $sscanf returns at the end of its input
     fields = "";
     count = 1;
@@ -107,12 +129,15 @@ module fakeram7_256x32 (
     fault_word2[fault_count] = word2;
     fault_bit2[fault_count] = bit2;
     fault_value[fault_count] = value;
+    fault_start[fault_count] = start;
     fault_count++;
     if (code == CF_WORDS || code == CF_BITS)
       $display("%s: planted %s, aggressor word %0d bit %0d, victim word %0d bit %0d to %0d",
                instance_path, kind, word, bit_index, word2, bit2, code == CF_WORDS ? value : 0);
     else
       $display("%s: planted %s at word %0d bit %0d", instance_path, kind, word, bit_index);
+    if (start > 0)
+      $display("%s: fault '%s' acts after %0d clock edges", instance_path, text, start);
   endtask
 
   // Read the fault plusargs
@@ -120,16 +145,25 @@ module fakeram7_256x32 (
 
   initial begin
     instance_path = $sformatf("%m");
+    edge_count = 0;
     if ($value$plusargs("bist_fault_0=%s", fault_text)) add_fault(fault_text);
     if ($value$plusargs("bist_fault_1=%s", fault_text)) add_fault(fault_text);
     if ($value$plusargs("bist_fault_2=%s", fault_text)) add_fault(fault_text);
     if ($value$plusargs("bist_fault_3=%s", fault_text)) add_fault(fault_text);
+    if ($value$plusargs("bist_fault_4=%s", fault_text)) add_fault(fault_text);
+    if ($value$plusargs("bist_fault_5=%s", fault_text)) add_fault(fault_text);
   end
+
+  // Count clock edges for faults that act late
+  always @(posedge clk)
+    edge_count <= edge_count + 1;
 
   // Force stuck bits of one word
   function automatic [BITS-1:0] apply_stuck(int word, reg [BITS-1:0] data);
     apply_stuck = data;
     for (int n = 0; n < fault_count; n++) begin
+      if (edge_count < fault_start[n])
+        continue;
       if (fault_word[n] == word && fault_kind[n] == SA0)
         apply_stuck[fault_bit[n]] = 1'b0;
       if (fault_word[n] == word && fault_kind[n] == SA1)
@@ -152,6 +186,8 @@ module fakeram7_256x32 (
       old_word = mem[word];
       new_word = wd_in;
       for (int n = 0; n < fault_count; n++) begin
+        if (edge_count < fault_start[n])
+          continue;
         if (fault_word[n] == word) begin
           case (fault_kind[n])
             TF_UP:
@@ -169,12 +205,16 @@ module fakeram7_256x32 (
         end
       end
       for (int n = 0; n < fault_count; n++) begin
+        if (edge_count < fault_start[n])
+          continue;
         if (fault_kind[n] == CF_WORDS && fault_word[n] == word && fault_word2[n] == word &&
             old_word[fault_bit[n]] === 1'b0 && new_word[fault_bit[n]] === 1'b1)
           new_word[fault_bit2[n]] = fault_value[n][0];
       end
       mem[word] <= apply_stuck(word, new_word);
       for (int n = 0; n < fault_count; n++) begin
+        if (edge_count < fault_start[n])
+          continue;
         if (fault_kind[n] == CF_WORDS && fault_word[n] == word && fault_word2[n] != word &&
             old_word[fault_bit[n]] === 1'b0 && new_word[fault_bit[n]] === 1'b1)
           mem[fault_word2[n]][fault_bit2[n]] <= fault_value[n][0];

@@ -3,6 +3,16 @@
   // Cycles from the tick that drives bist_start to the tick that sees bist_done
   localparam int BIST_SPECIFIED = 23556 + 1;
 
+  // March operations of one group and of its last element
+  localparam int GROUP_OPERATIONS = 10 * 256 + 6 * 6 * 256;
+  localparam int ELEMENT_OPERATIONS = 6 * 256;
+
+  // Group of each macro, by its bit in BIST_RESULT
+  localparam bit [19:0] GROUP_1_MACROS = 20'h6FF00;
+
+  // Tick that drove the last bist_start
+  longint bist_start_tick;
+
   // Run the march once, restarted part way when asked; report the bench's count and the registers
   task automatic run_bist(output longint cycles, output bit [31:0] result, output bit [31:0] counted,
                           input int restart_after = 0);
@@ -14,6 +24,7 @@
     @(negedge clk);
     bist_start <= 1'b1;
     start = tick;
+    bist_start_tick = start;
     @(negedge clk);
     bist_start <= 1'b0;
     $display("cycle %0d: BIST started", start);
@@ -24,6 +35,7 @@
         fail("bist_done high early in the run");
       bist_start <= 1'b1;
       start = tick;
+      bist_start_tick = start;
       @(negedge clk);
       bist_start <= 1'b0;
       $display("cycle %0d: BIST restarted", start);
@@ -88,6 +100,33 @@
     check_filter_clear();
   endtask
 
+  // A fault planted with @<edges> must start acting after group 0's last operation has reached its
+  // macro and before group 1's last element begins, so that only a macro of group 1 can find it
+  function automatic void check_late_faults();
+    string text;
+    longint edges;
+    longint earliest;
+    longint latest;
+    earliest = bist_start_tick + GROUP_OPERATIONS + 4;
+    latest = bist_start_tick + 2 * GROUP_OPERATIONS - ELEMENT_OPERATIONS;
+    for (int n = 0; n < 6; n++) begin
+      if (!$value$plusargs($sformatf("bist_fault_%0d=%%s", n), text))
+        continue;
+      edges = -1;
+      for (int i = 0; i < text.len(); i++) begin
+        if (text[i] == "@")
+          edges = text.substr(i + 1, text.len() - 1).atoi();
+      end
+      if (edges < 0)
+        continue;
+      $display("cycle %0d: fault %0d acts after cycle %0d, which must lie from %0d to %0d", tick, n, edges, earliest,
+               latest - 1);
+      if (edges < earliest || edges >= latest)
+        fail($sformatf("fault %0d acts after cycle %0d, %0d cycles after the last start and outside group 1", n, edges,
+                       edges - bist_start_tick));
+    end
+  endfunction
+
   // Faults planted in the memory models by plusargs; +bist_expect gives the macros that must fail.
   // The run is restarted part way to check that a new start begins the march again
   task automatic test_bist_faults();
@@ -102,8 +141,16 @@
 
     // A second start part way through runs the march again from its beginning
     run_bist(cycles, result, counted, 1500);
+    check_late_faults();
     if (result[19:0] != expected[19:0])
       fail($sformatf("BIST_RESULT 0x%05h, the planted faults are in 0x%05h", result[19:0], expected[19:0]));
+
+    // Name each macro whose fail bit differs
+    for (int i = 0; i < 20; i++) begin
+      if (result[i] != expected[i])
+        fail($sformatf("BIST_RESULT bit %0d (a group %0d macro) is %0d, expected %0d", i, GROUP_1_MACROS[i], result[i],
+                       expected[i]));
+    end
     if (!bist_fail)
       fail("bist_fail low with planted faults");
   endtask
