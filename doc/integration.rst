@@ -348,15 +348,7 @@ The static IR check fed each rail over its 12 straps on M9 at that power. The wo
 Sign-off status
 ===============
 
-The block is judged by ``make signoff``, which builds the flow and the views, runs ``signoff run signoff/kilgore_rfo.toml`` over every check in the functional, BIST and shift modes at both corners, and then the scan shift simulation, the four-state simulation and the target checks. Only ``SIGNOFF PASS`` signs the block off. The last run, signoff_r05, took run signoff_r03's routed database (the stages before it unchanged) through the flow's ECO, which repairs on the extracted wires and routes the design again, and its swap patch, then filler, the GDS, the views and the sign-off. It ended ``SIGNOFF OPEN`` with 28 checks passed and one open, which stands in signoff/pending with its figure and is not waived:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Miss
-   * - mutants
-     - 25 of 30 drawn mutants caught, against a bar of 26. Four survivors changed no port in any bench run of a probe, and the sign-off refuses a bench that observes the macro pins, where one of them shows. The equivalence proof of one mutant ends within its time limit in some runs and not in others, which changes which mutant is drawn in its place but not the score (see signoff/pending).
+The block is judged by ``make signoff``, which builds the flow and the views, runs ``signoff run signoff/kilgore_rfo.toml`` over every check in the functional, BIST and shift modes at both corners, and then the scan shift simulation, the four-state simulation and the target checks. Only ``SIGNOFF PASS`` signs the block off. The last run, signoff_r05, took run signoff_r03's routed database (the stages before it unchanged) through the flow's ECO, which repairs on the extracted wires and routes the design again, and its swap patch, then filler, the GDS, the views and the sign-off. It ended ``SIGNOFF OPEN`` with 28 checks passed and one open: the mutant score, 25 of 30 against a bar of 26. A later bench check of which macros march in each BIST group (a fault that acts only from part way through group 1) took the score to 26 of 30 in the mutant check run alone (run mutants_r05), and signoff/pending is now empty. No miss is waived.
 
 Setup (+3.5 ps at SS), hold (+0.3 ps), slew (no pin over, worst 300 ps), routing, DRC (on the deck's sample of 89 of 442 windows), LVS, power and IR passed, the project's own checks passed (scan shift, four-state, every target including the clock windows at both corners), and the hand-off views passed their own checks at both corners. The whole chain from a clean checkout with this flow has not yet been run to its verdict; the last whole run, signoff_r03, ended with setup (-23.3 ps) and slew (62 pins) open under the earlier ECO of swaps alone. Treat the views as those of a block that is not signed off.
 

@@ -128,3 +128,17 @@ SHA-256 checksum ``e3586000a94d402898a5fa62542a15f290b52eb950c72d420f53e5fd59db9
 
 The only open check is the mutant score, 25 of 30 against a bar of 26,
 with the same five survivors as in run signoff_r03 (see signoff/pending).
+
+After the run: the mutant check alone (run mutants_r05)
+-------------------------------------------------------
+
+The bench's BIST fault run then gained two faults that act only from part
+way through group 1 (the models' ``@<edges>`` suffix) and a check that the
+fail bits of group 0's macros stay clear and those of group 1's are set. A
+scratch copy of the RTL with survivor 7 failed the run, and the real RTL
+passed. ``signoff run signoff/kilgore_rfo.toml -j 3 --only mutants`` at
+commit d1e5d34 took 723 s on 3 cores and caught 26 of 30 (19 of 20 in
+control); survivors 9, 15, 19 and 20 remain. It failed only because the
+mutants row of signoff/pending then had nothing left to fail, and the row
+was removed. The new bench run has not been through gate-level simulation
+yet.
