@@ -142,3 +142,11 @@ control); survivors 9, 15, 19 and 20 remain. It failed only because the
 mutants row of signoff/pending then had nothing left to fail, and the row
 was removed. The new bench run has not been through gate-level simulation
 yet.
+
+Repeatability of the stages before the ECO
+------------------------------------------
+
+A fresh clone of commit 383dbe1 with an empty build folder ran synthesis
+through the detailed route on 12 threads beside this run (route 5,842 s,
+no marker left). Its routed database is byte for byte the one of run
+route_r09 that this run's ECO started from.
