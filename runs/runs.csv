@@ -32,3 +32,5 @@ signoff_r04_eco_trial,c6bab37,final (sign-off of eco_r03),3.5,0,0.3,0,37786,4300
 eco_r04_flow_eco,c6bab37,ECO and patch on route_r09 (flow),-3.9,-7.2,0.3,0,0,43002,,79897,18.2,the flow's ECO stage (repair on the extracted wires then a fresh global route and whole detailed route: 32013 5888 4731 139 2 1 1 0 markers; 80.7 min; 35.5 GB) in 6560 s and the eco_patch stage (2 swaps) in 445 s on 12 threads; same figures as the trial eco_r03; setup misses left only on bist_mode input paths which every sign-off mode holds constant; routes written before extraction
 signoff_r05_eco_in_flow,c6bab37,final (sign-off of eco_r04),3.5,0,0.3,0,0,43002,10371,79897,18.2,make signoff --record at ab356db in signoff_r03's build folder with stages through route_r09 kept; SIGNOFF OPEN 28 passed; only mutants open (25 of 30); routing DRC LVS slack hold electrical pass; own checks pass (macros 17.8/12.9 ps; port registers 25.5/19.1 ps); 101.8 mW; IR 2.28% VSS
 mutants_r05_late_faults,c6bab37,mutants (bench d1e5d34),,,,,,,,,,signoff run --only mutants at d1e5d34 on 3 cores in 723 s; 26 of 30 caught (bar 26) and 19 of 20 in control; survivor 7 now caught by the BIST fault run's late faults in group 1; survivors 9 15 19 20; the pending row then had nothing to fail and was removed
+signoff_r06_clean_checkout,c6bab37,final (make signoff from a clean checkout),3.5,0,0.3,0,0,43002,10371,79897,18.2,make signoff --record in a fresh clone with an empty build folder on 12 threads (stages through the detailed route at 383dbe1 and ab356db with the same flow inputs; ECO onwards at f221b9f after a session stop); SIGNOFF PASS 28 passed; own checks pass; mutants 26 of 30; gatesim 24 of 24 with the late-fault BIST run; routed ECO and final databases byte-identical to route_r09 and signoff_r05; eco 6088 s eco_patch 435 s
+release_r01,c6bab37,signoff run --release on signoff_r06,3.5,0,0.3,0,0,43002,10371,79897,18.2,signoff run --release -j 10 at f221b9f on the databases and views of signoff_r06 in 1864 s; SIGNOFF PASS 30 passed (lock and record included; 16 recorded figures within tolerance); mutants 26 of 30 with survivor 19 proved equivalent and its replacement 30 surviving
