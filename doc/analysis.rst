@@ -4,7 +4,7 @@ kilgore_rfo analyses
 
 kilgore_rfo reads the eight filter macros of one set half on every lookup and brings their 512 bits to one ECC and compare point, behind a west interface whose port budgets leave little more than register-to-register time. The requirements name these as the design's known risks, together with the collar multiplexers on the macro inputs and the 6-cycle latency with its one-cycle tracker match. This document measures each of them on a finished database, and gives the block's power, its static IR drop, the memory BIST sequence and the scan chains.
 
-Every figure below comes from run signoff_r05. That run kept the flow of run signoff_r03 through the detailed route (run route_r09), then ran the flow's ECO (run eco_r04), which repairs slew, setup and hold on the extracted wires and routes the design a second time, and the eco_patch stage with its two threshold-voltage swaps. Filler, GDS and views followed, then ``make signoff`` at commit ab356db, which gave SIGNOFF OPEN with only the mutant score open. ``make analysis`` was run at commit e7f2c3d, whose flow is that of ab356db. It timed the run's final database and read its sign-off reports for power and IR drop.
+Every figure below comes from run signoff_r05. That run kept the flow of run signoff_r03 through the detailed route (run route_r09), then ran the flow's ECO (run eco_r04), which repairs slew, setup and hold on the extracted wires and routes the design a second time, and the eco_patch stage with its two threshold-voltage swaps. Filler, GDS and views followed, then ``make signoff`` at commit ab356db, which gave SIGNOFF OPEN with only the mutant score open. ``make analysis`` was run at commit e7f2c3d, whose flow is that of ab356db. It timed the run's final database and read its sign-off reports for power and IR drop. Release 1.0's run signoff_r06, from a clean checkout, built a final database that is byte for byte this one, and its sign-off read the same power, IR drop, slack and clock figures; ``make analysis`` was not run again on it.
 
 Some figures come from other simulations. The BIST group cycles and each macro's operations come from the analysis's own BIST simulation of the RTL, which has not changed since run signoff_r02. The bench's BIST run, its ``bist_faults`` run and the measured latency come from the sign-off's bench runs on the RTL in run signoff_r05. The scan shift simulation is the one that ``make signoff`` of run signoff_r05 ran on its final netlist, and ``scan.txt`` quotes its log (``build/checks/scan_shift/run.log``). Figures that involve the SRAM macros rest on their abstract, typical-only views and are estimates.
 

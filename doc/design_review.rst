@@ -47,7 +47,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - The filter was never initialised after reset, BIST or scan, so random entries read as live.
      - serious
      - An initialisation sweep writes the all-zero codeword to every row in 512 cycles, with the ports closed until it ends.
-     - bench ``reset``; sign-off's gate-level simulation (gatesim) runs all twelve bench runs on the synthesised and the final netlist from three random starts and from all ones, in which every flop and every word of the macro models' arrays starts at that value, and all 96 pass (runs signoff_r02, signoff_r03 and signoff_r05)
+     - bench ``reset``; sign-off's gate-level simulation (gatesim) runs all twelve bench runs on the synthesised and the final netlist from three random starts and from all ones, in which every flop and every word of the macro models' arrays starts at that value, and all 96 pass (runs signoff_r02, signoff_r03, signoff_r05 and signoff_r06; in run signoff_r06 with the BIST fault run's late faults of group 1)
    * - R8
      - A clean hit that updated replacement state wrote a single-port macro while another lookup read it.
      - minor

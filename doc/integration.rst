@@ -37,6 +37,15 @@ The views are built from the final database of the flow by ``make views``, into 
    * - ``check_slow.txt``, ``check_fast.txt``
      - the read-back check of the abstract and each model (see Checks)
 
+The large views of release 1.0 (run signoff_r06) have these SHA-256 checksums, as ``make views`` wrote them to ``build/views/kilgore_rfo_large.sha256``. The GDS and the SPEF carry the date on which they were written, so a rebuild changes their checksums but not their content; the netlists and the scan order rebuild with the same checksums at 12 threads::
+
+   07a207e7169544dad32271a382ae2398bfc65a275aa5be27b209d3371a729f4c  kilgore_rfo.gds
+   4580595d4995f72d897fd410cc0a8bac9c8099a50bbbca328efc8c7c24fc2acd  kilgore_rfo_slow.spef
+   c6607a7fe3834922f4fae063b49418351627102f483de4d4d5601326f75d344c  kilgore_rfo_fast.spef
+   23dcbd168af2e3f127837dc3fd259bc769b5fbed051c7d0081c3aabdcbdc7b75  kilgore_rfo.v
+   51c54386d0d70e89ab5b78078eeaea0b61abd0f408288fc30c3c50094fec8cb7  kilgore_rfo_pg.v
+   f48c3e770df6378e0994c992c89a548f500a0a0fdd2e435d4975c3f03876b48c  kilgore_rfo_scan_order.txt
+
 ``VIEWS_ODB`` names another database, for example ``make views VIEWS_ODB=build/flow/cts/kilgore_rfo.odb``. A database without detailed routing has nothing to extract, so the SPEF target then fails unless you also give ``VIEWS_PARASITICS=estimate``, which writes parasitics estimated from placement instead. Views built that way are for trial integration only.
 
 Timing models
@@ -348,11 +357,13 @@ The static IR check fed each rail over its 12 straps on M9 at that power. The wo
 Sign-off status
 ===============
 
-The block is judged by ``make signoff``, which builds the flow and the views, runs ``signoff run signoff/kilgore_rfo.toml`` over every check in the functional, BIST and shift modes at both corners, and then the scan shift simulation, the four-state simulation and the target checks. Only ``SIGNOFF PASS`` signs the block off. The last run, signoff_r05, took run signoff_r03's routed database (the stages before it unchanged) through the flow's ECO, which repairs on the extracted wires and routes the design again, and its swap patch, then filler, the GDS, the views and the sign-off. It ended ``SIGNOFF OPEN`` with 28 checks passed and one open: the mutant score, 25 of 30 against a bar of 26. A later bench check of which macros march in each BIST group (a fault that acts only from part way through group 1) took the score to 26 of 30 in the mutant check run alone (run mutants_r05), and signoff/pending is now empty. No miss is waived.
+The block is judged by ``make signoff``, which builds the flow and the views, runs ``signoff run signoff/kilgore_rfo.toml`` over every check in the functional, BIST and shift modes at both corners, and then the scan shift simulation, the four-state simulation and the target checks. Only ``SIGNOFF PASS`` signs the block off.
 
-Setup (+3.5 ps at SS), hold (+0.3 ps), slew (no pin over, worst 300 ps), routing, DRC (on the deck's sample of 89 of 442 windows), LVS, power and IR passed, the project's own checks passed (scan shift, four-state, every target including the clock windows at both corners), and the hand-off views passed their own checks at both corners. The whole chain from a clean checkout with this flow has not yet been run to its verdict; the last whole run, signoff_r03, ended with setup (-23.3 ps) and slew (62 pins) open under the earlier ECO of swaps alone. Treat the views as those of a block that is not signed off.
+Release 1.0 is signed off. Run signoff_r06, ``make signoff`` in a fresh clone of commit f221b9f with an empty build folder on 12 threads, gave ``SIGNOFF PASS`` with 28 checks passed, and the project's own checks passed. ``signoff run signoff/kilgore_rfo.toml --release`` on the same build gave ``SIGNOFF PASS`` with 30 checks passed, the lock and the recorded figures among them (run release_r01). "kilgore_rfo release notes" gives the commit, the measured targets and every known limit. Nothing is on the pending list and no check is waived.
+
+Setup (+3.5 ps at SS), hold (+0.3 ps), slew (no pin over), routing, DRC (on the deck's sample of 89 of 442 windows), LVS (wires and vias traced to the cells' pins; the kit has no LVS deck), power and IR passed; the project's own checks passed (scan shift, four-state, every target including the clock windows at both corners), and the hand-off views passed their own checks at both corners. The final database of run signoff_r06 is byte for byte that of run signoff_r05, so the figures of run signoff_r05 in these notes hold for the release.
 
 Views from the final database
 =============================
 
-``make views`` ran on the final database and GDS of run signoff_r05 in about 40 minutes, before its ``make signoff``, which found them up to date. Every view was written. The abstract check passed at both corners with the same pin counts as above. With the output arcs timed again, both models pass their check: the largest clock-to-output difference is 0.1 ps at the slow corner (``ahb_hrdata[9]``) and 0.1 ps at the fast corner (``ahb_hrdata[10]``); on run signoff_r03 it was 0.2 and 0.1 ps. On run signoff_r02, with the writer's tables alone, the slow model passed at 4.8 ps and the fast model failed at ``ahb_hrdata[17]`` (239.7 ps against 245.4 ps). The GDS of run signoff_r05 has the SHA-256 checksum ``e3586000a94d402898a5fa62542a15f290b52eb950c72d420f53e5fd59db9006``.
+``make views`` ran on the final database and GDS of run signoff_r05 in about 40 minutes, before its ``make signoff``, which found them up to date, and again within the ``make signoff`` of run signoff_r06, whose small views are byte for byte the committed ones. Every view was written. The abstract check passed at both corners with the same pin counts as above. With the output arcs timed again, both models pass their check: the largest clock-to-output difference is 0.1 ps at the slow corner (``ahb_hrdata[9]``) and 0.1 ps at the fast corner (``ahb_hrdata[10]``); on run signoff_r03 it was 0.2 and 0.1 ps. On run signoff_r02, with the writer's tables alone, the slow model passed at 4.8 ps and the fast model failed at ``ahb_hrdata[17]`` (239.7 ps against 245.4 ps). The GDS of run signoff_r06, the release, has the SHA-256 checksum ``07a207e7169544dad32271a382ae2398bfc65a275aa5be27b209d3371a729f4c``; that of run signoff_r05 (``e3586000a94d402898a5fa62542a15f290b52eb950c72d420f53e5fd59db9006``) differs only in the dates of its library and structure records. The release notes give the checksums of the other large views.

@@ -1,0 +1,149 @@
+==========================
+kilgore_rfo release notes
+==========================
+
+Release 1.0
+===========
+
+Release 1.0 of kilgore_rfo is the design at commit f221b9f, built from a clean checkout with an empty build folder by ``make signoff`` (run signoff_r06), and judged again with the release bars by ``signoff run signoff/kilgore_rfo.toml --release`` on the same databases (run release_r01). The release is tagged ``v1.0``. The tagged commit adds to f221b9f only these notes, the run records in runs/, the README, the views' README and the documents in doc/; the flow, the constraints, the RTL, the bench, the sign-off configuration and the committed views are those of f221b9f.
+
+Verdicts
+--------
+
+* Run signoff_r06, ``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12 SIGNOFF_JOBS=10`` in a fresh clone with an empty build folder: ``SIGNOFF PASS``, 28 checks passed; not applicable: lock (no locked copy beside that clone), frozen, antenna, levels, faults and record. The project's own checks passed: the scan shift simulation, the four-state simulation and every target check, the clock windows at both corners among them. The clone began at commit 383dbe1 and ran synthesis through the detailed route there and after a pull to ab356db; a session stop ended its ECO stage, and ``make signoff`` resumed at f221b9f from the ECO, since the earlier stages' inputs had not changed. Every stage ran in that folder. Its run record in runs/ gives the stage times and the verdict's lines.
+* Run release_r01, ``signoff run signoff/kilgore_rfo.toml --release`` on the same databases and views at f221b9f: ``SIGNOFF PASS``, 30 checks passed (the lock and the 16 recorded figures among them); not applicable: frozen, antenna, levels and faults. Its run record in runs/ gives its lines.
+* Nothing is on the pending list, no check is waived, and no own check was skipped.
+
+The routed, ECO and final databases of run signoff_r06 are byte for byte those of runs route_r09 and signoff_r05, so every figure that the documents give from run signoff_r05 holds for this release.
+
+What the release holds
+======================
+
+* The RTL (rtl/, frozen at commit c6bab37), its testbench (tb/, models/), the Murphi models (model/), the constraints of the functional, BIST and shift modes (constraints/), the flow from synthesis to the GDS with its ECO stages (flow/), the sign-off configuration with the locked limits (signoff/), and the project's own checks (scripts/, tests/).
+* The small hand-off views in views/, which sign-off holds to the ones that ``make views`` builds: the abstract LEF, the timing model of each corner, the resolved constraints of each mode, and the pin, macro and scan chain tables.
+* The large views, which are build products: ``make views`` writes them to build/views with their SHA-256 checksums. On run signoff_r06 they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SHA-256 on run signoff_r06
+   * - ``kilgore_rfo.gds``
+     - ``07a207e7169544dad32271a382ae2398bfc65a275aa5be27b209d3371a729f4c``
+   * - ``kilgore_rfo_slow.spef``
+     - ``4580595d4995f72d897fd410cc0a8bac9c8099a50bbbca328efc8c7c24fc2acd``
+   * - ``kilgore_rfo_fast.spef``
+     - ``c6607a7fe3834922f4fae063b49418351627102f483de4d4d5601326f75d344c``
+   * - ``kilgore_rfo.v``
+     - ``23dcbd168af2e3f127837dc3fd259bc769b5fbed051c7d0081c3aabdcbdc7b75``
+   * - ``kilgore_rfo_pg.v``
+     - ``51c54386d0d70e89ab5b78078eeaea0b61abd0f408288fc30c3c50094fec8cb7``
+   * - ``kilgore_rfo_scan_order.txt``
+     - ``f48c3e770df6378e0994c992c89a548f500a0a0fdd2e435d4975c3f03876b48c``
+
+The GDS and the SPEF carry the date on which they were written, so a rebuild gives other checksums for them: the GDS of run signoff_r05, built from the same database, differs only in the dates of its library and structure records, and each SPEF only in its date line. The netlists and the scan order have the same checksums in both runs.
+
+* The documents: "kilgore_rfo specification", "kilgore_rfo interface", "kilgore_rfo integration" (the hand-off note), "kilgore_rfo analyses" (the known risks, power, IR drop, BIST and scan), "Design review" and these notes, with the run records in runs/.
+
+Rebuilding
+==========
+
+Everything is rebuilt from committed files. With the tools that the README names on the PATH, ``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12 SIGNOFF_JOBS=10`` in a clean checkout runs the flow, the views, the sign-off and the own checks; then ``signoff run signoff/kilgore_rfo.toml --release --out build/signoff/kilgore_rfo_release`` applies the release bars. The router's result depends on the thread count, so keep 12 threads to reproduce the databases of this release: at 12 threads two clean checkouts gave byte-identical routed databases (runs route_r09 and signoff_r06).
+
+Measured targets
+================
+
+Every figure below is from run signoff_r06 unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+   * - clean lookups per cycle
+     - at least 1.0
+     - 1.000 (bench run ``+test=workload``)
+   * - writing lookups per cycle
+     - at least 0.5
+     - 0.850 (bench run ``+test=workload``)
+   * - request to result, uncontended
+     - at most 6 cycles
+     - 5 cycles (bench run ``+test=workload``)
+   * - BIST cycles, all 20 macros
+     - under 30,000
+     - 23,557 (bench run ``+test=bist``)
+   * - bench runs
+     - all pass
+     - 12 of 12 on the RTL; 24 of 24 on the synthesised and the final netlist, from three random starts and from all ones
+   * - coverage
+     - 90% of lines and branches
+     - 99.86% of lines, 99.07% of branches
+   * - mutants caught
+     - 26 of 30, and 14 of 20 in control
+     - 26 of 30, and 19 of 20 in control
+   * - outline
+     - 1.5:1 at 54% utilisation at RTL freeze
+     - 254.556 x 169.830 um, 43,231 um2 (run cts_r01)
+   * - setup slack at SS, 1.25 ns
+     - not negative
+     - +3.5 ps at worst, functional and BIST modes
+   * - hold slack
+     - not negative
+     - +0.3 ps at worst (BIST mode, FF), +3.2 ps in functional mode at FF
+   * - slew
+     - at most 320 ps
+     - no pin over in any mode or corner
+   * - DRC, LVS, routing rules
+     - clean
+     - no router marker; DRC clean on the deck's 89 of 442 windows; no LVS short or open
+   * - static IR drop
+     - at most 2.5% per rail
+     - 2.28% (15.95 mV) on VSS, 1.86% (13 mV) on VDD
+   * - power, functional workload at TT
+     - reported
+     - 101.8 mW (macros 83.1, clock tree 7.9, registers 7.5, logic 3.4), about 2.44 W for 24 slices
+   * - core utilisation
+     - 55% at most
+     - 53.10%
+   * - SLVT share of cells
+     - at most 25%
+     - 18.20%
+   * - clock arrival at port registers
+     - within 30 ps of the mean register arrival
+     - 25.5 ps at SS, 19.1 ps at FF at worst
+   * - clock arrival at macros
+     - within 30 ps of the mean register arrival
+     - 17.8 ps at SS, 12.9 ps at FF at worst, all 21 clock pins
+   * - scan chains
+     - 8, within 5%
+     - 8 chains of 1,025 and 1,026 flops, each shifting a pattern and a 0011 flush in simulation
+   * - no unknown control output after reset
+     - none
+     - none after 2 and 16 cycles of reset, on the synthesised and the final netlist
+   * - timing models against the database
+     - within 2%
+     - within 0.1 ps at both corners
+   * - cells
+     - at most 100,000 after synthesis (a ceiling; about 73,000 planned)
+     - 73,222 after synthesis, 79,897 placed
+
+Open and listed items
+=====================
+
+Nothing is on the pending list, and no check is waived. These are the limits of what was run and the weaknesses that are known:
+
+* The macros are the kit's abstract SRAM models (fakeram), with typical-only timing views and no layout. Every path through a macro is timed with that typical view derated by 10%, so setup and hold at the macro pins are estimates; DRC and LVS take the macros as their LEF pins. The macros' power is the kit's flat Liberty figure (47.9 mW) plus the requirements' estimate per macro (35.2 mW), so the 101.8 mW is an upper estimate, and the IR figures rest on it.
+* DRC: the sign-off deck ran on 89 of the die's 442 windows, as the sign-off command chooses at this size; the other windows were not checked by it. It also found 52,681 markers in 17 rules that stock blocks break too, which it does not judge. The router's own rule check covers the whole die and found nothing.
+* LVS: the kit has no LVS deck. The sign-off command traced the GDS's metal and vias to the cells' pins and extracted no device.
+* Antenna: the kit has no antenna rules, so no antenna check ran (N/A).
+* Timing margins are thin: +3.5 ps of setup at SS and +0.3 ps of hold at FF at worst.
+* Power comes from a simulation without cell delays, so glitch power is left out. The IR check is static, with ideal supplies at the block's 12 straps on M9 per rail; the chip's mesh and bumps come on top.
+* The equivalence of the final netlist with the RTL is a full proof except at 63 of 26,503 compare points (write data bits of a filter macro among them), which rest on 20,000 random cycles; both comparisons hold ``scan_en`` at 0 and leave out the eight scan outputs, which the scan shift simulation covers.
+* Four mutants survive (the issue stage's op field at the expiry code while nothing issues, the hint queue's prefetch words without reset, and the filter's read-stage words and syndrome without their reset values), and one in the control draw (the resolve stage's outcome-valid condition with its test for hints held true). None of them reached a port in any bench run. Whether the equivalence proof of the read-stage words' mutant ends within its time limit varies between runs: in run release_r01 it ended and found that mutant equivalent, and the one drawn in its place (the LLC result queue's reset write with an inverted address bit) survived. The score was 26 of 30 in runs mutants_r05, signoff_r06 and release_r01.
+* The ECO routes the whole design again rather than only the changed nets, since routing only those among the kept wires did not converge on this design (runs eco_r02 and eco_r03). A metal-only ECO could not be built on it. The detailed route and the ECO each take about 75 to 100 minutes on 12 threads.
+* The router's result depends on the thread count; the release's databases are those of 12 threads.
+* The timing models take each output arc from its latest path; the earliest path can be up to 17.6 ps sooner at SS, which a hold check at the top must keep as margin. The models' input arcs are the writer's own and are not compared with the database.
+* In shift mode OpenSTA leaves about 1,100 scan inputs untimed behind the tracker's clock gates; the sign-off command times them.
+* The port budgets and clock latencies in the integration notes' tables were measured on the database of run cts_r01 and are estimates; the final database's clock arrivals are given beside them, but the models' tree path range was not read again.
+* The Murphi models of the protocol and the pipeline run outside CI (``make model``), and CI runs the flow only through global placement; the whole flow runs only in ``make signoff``.
