@@ -18,6 +18,7 @@ help:
 	@echo "make gds        the flow to the routed, filled database and its GDS"
 	@echo "make signoff    the whole flow, then every sign-off check in every mode and the project's own checks"
 	@echo "make views      the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC by mode)"
+	@echo "make margins    setup and hold of the BIST and collar paths, port timing and clock arrival, both corners"
 	@echo "make pictures RUN=NAME  the placement by unit, the routed signal wires and the router markers over congestion"
 	@echo "make analysis  the known risks, power, IR drop, BIST and scan figures of a finished run (doc/analysis.rst)"
 
@@ -49,6 +50,7 @@ signoff: gds
 include flow/flow.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/margins.mk
 include flow/pictures.mk
 include flow/analysis.mk
 include model/model.mk

@@ -7,7 +7,7 @@ kilgore_rfo is a flat ASAP7 block with one clock, ``clk``, at 800 MHz in functio
 Building the views
 ==================
 
-The views are built from the final database of the flow by ``make views``, into ``build/views``. The small ones (the abstract, both timing models, the constraints of each mode and the pin, macro and scan chain tables) are copied into views/ by ``make views_commit`` once their checks pass, and committed with the run that made them. Sign-off holds the committed abstract and models to the ones just built, so ``make signoff`` builds the views first. The GDS, the netlists and the SPEF stay build products, and ``make views`` writes their SHA-256 checksums to ``build/views/kilgore_rfo_large.sha256``. Each view is written by its own openroad session, and each corner's parasitics, timing model and check have a session of their own with only that corner's libraries loaded, so that no view mixes corners. A target fails, and removes its output, when its tool fails or leaves the output missing or empty.
+The views are built from the final database of the flow by ``make views``, into ``build/views``. The small ones (the abstract, the late and early timing models of each corner, the constraints of each mode and the pin, macro and scan chain tables) are copied into views/ by ``make views_commit`` once their checks pass, and committed with the run that made them. Sign-off holds the committed abstract and models to the ones just built, so ``make signoff`` builds the views first. The GDS, the netlists and the SPEF stay build products, and ``make views`` writes their SHA-256 checksums to ``build/views/kilgore_rfo_large.sha256``. Each view is written by its own openroad session, and each corner's parasitics, timing models and check have a session of their own with only that corner's libraries loaded, so that no view mixes corners. A target fails, and removes its output, when its tool fails or leaves the output missing or empty.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +24,8 @@ The views are built from the final database of the flow by ``make views``, into 
      - the netlist with ``VDD`` and ``VSS`` and every cell, for LVS
    * - ``kilgore_rfo_slow.spef``, ``kilgore_rfo_fast.spef``
      - the extracted wires, one file per corner. The kit has one rule set, so the two files hold the same resistance and capacitance
-   * - ``kilgore_rfo_slow.lib``, ``kilgore_rfo_fast.lib``
-     - timing models at SS and FF from ``write_timing_model``, in functional mode
+   * - ``kilgore_rfo_slow.lib``, ``kilgore_rfo_fast.lib``, ``kilgore_rfo_slow_min.lib``, ``kilgore_rfo_fast_min.lib``
+     - late and early timing models at SS and FF from ``write_timing_model``, in functional mode (see Timing models)
    * - ``kilgore_rfo_func.sdc``, ``kilgore_rfo_bist.sdc``, ``kilgore_rfo_shift.sdc``
      - each mode's constraints as resolved on the database, with numbers only
    * - ``kilgore_rfo_pins.tsv``, ``kilgore_rfo_macros.tsv``
@@ -55,9 +55,31 @@ Each model is written from the functional constraints with the ``set_driving_cel
 
 The models hold nominal delays at their corner. The writer leaves out the on-chip-variation derates of the constraints, so your own derates apply to the block's arcs as to any cell. Time them with a propagated clock. With an ideal clock, OpenSTA takes the tree's latency out of the clock-to-output arcs, and they come out about 345 ps short at the slow corner.
 
-The writer varies an output arc's load only through the output buffer's own table, so the wire from the buffer to the pin is timed at zero load. Where that wire is long the arc came out early under load (``ahb_hrdata[17]``, 60 um from its buffer, was 5.7 ps early at the fast corner on run signoff_r02). flow/views/liberty.tcl therefore times every clocked output again on the database at seven loads from 0 to 92.16 fF and writes those arrivals and slews into the output arcs, indexed by the pin's wire capacitance plus the external load. The input arcs are the writer's own.
+The writer varies an output arc's load only through the output buffer's own table, so the wire from the buffer to the pin is timed at zero load. Where that wire is long the arc came out early under load (``ahb_hrdata[17]``, 60 um from its buffer, was 5.7 ps early at the fast corner on run signoff_r02). flow/views/liberty.tcl therefore times every clocked output again on the database at seven loads from 0 to 92.16 fF and writes those arrivals and slews into the output arcs, indexed by the pin's wire capacitance plus the external load. The setup and hold arcs of the inputs are the writer's own, and the views check holds them to the database (see Checks).
 
-Each output arc has one table, taken from the latest path. The earliest path to the same output is faster, by up to 17 ps at the slow corner and 9 ps at the fast corner on the database measured below, so a hold check at the top that uses the models is optimistic by that much. Check hold at the block's outputs with the netlist and its SPEF, or keep that margin. The 71 outputs that the design ties off (``ahb_hreadyout``, ``ahb_hresp``, and ``mesh_out_flit[5:2]`` and ``[127:63]``) have no arc.
+Each corner has a late and an early model. The late model takes every output arc from the latest path and serves setup, and the early model takes it from the earliest path, with the earliest slews, and serves hold. Both are written by the same session from the same database and loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Late model, ``read_liberty -max``
+     - Early model, ``read_liberty -min``
+   * - slow (SS)
+     - ``kilgore_rfo_slow.lib``, library ``kilgore_rfo_slow``
+     - ``kilgore_rfo_slow_min.lib``, library ``kilgore_rfo_slow_min``
+   * - fast (FF)
+     - ``kilgore_rfo_fast.lib``, library ``kilgore_rfo_fast``
+     - ``kilgore_rfo_fast_min.lib``, library ``kilgore_rfo_fast_min``
+
+The cell is ``kilgore_rfo`` in all four. In OpenSTA you read a corner's pair as follows, and setup then uses the late arcs and hold the early ones::
+
+   read_liberty -max views/kilgore_rfo_slow.lib
+   read_liberty -min views/kilgore_rfo_slow_min.lib
+
+The two models of a corner have the same pins and the same setup and hold arcs, and differ only in their output arcs. Read both. With the late model alone, hold at your level sees clock-to-output figures up to 17.4 ps later than the block's earliest at the slow corner and 9.2 ps at the fast corner (``mesh_out_flit[18]``, run views_r01). The 71 outputs that the design ties off (``ahb_hreadyout``, ``ahb_hresp``, and ``mesh_out_flit[5:2]`` and ``[127:63]``) have no arc.
+
+The models are written without a driving cell, so every arc is timed with an ideal edge at ``clk`` and each setup and hold arc also with an ideal edge at its input. The output arcs are indexed by load alone and the setup and hold arcs are single figures, so the transitions that your clock and drivers give the pins do not change them. A slow edge at a pin needs its own margin.
 
 Constraints
 -----------
@@ -195,27 +217,35 @@ Clock
 
 ``clk`` enters on M5 at the middle of the south pin gap. It drives a tree of BUFx12 and BUFx8 buffers over the registers and the tracker's clock gates, and each macro's clock pin has a buffer of its own off that tree (see the specification's clock tree section).
 
-The latency from the ``clk`` pin, without a driver on it, was first measured by ``make views`` on the database of run cts_r01 (clock tree stage, trial outline, parasitics estimated from placement), which gave the table below. On the final database of run signoff_r02, with extracted parasitics, the mean register arrival was 271.6 ps at the slow corner and 170.9 ps at the fast corner. On that of run signoff_r03 the target checks, on their own extraction of the routed nets, read 303.5 ps at the slow corner (registers 281.8 to 336.9 ps) and 182.1 ps at the fast corner (169.3 to 204.2 ps), and the macro clock pins lie within 19.2 ps and 12.1 ps of those means. On that of run signoff_r05 they read 304.4 ps (284.6 to 335.5 ps) and 182.9 ps (171.8 to 204.1 ps), with the macro clock pins within 17.8 ps and 12.9 ps. The model's tree path range was not read again from those runs.
+The table gives the latency of the rising edge from the ``clk`` pin to the clock pins of the 8,201 flops, nominal, without derates, as ``make margins`` measured it on release 1.0's final database (run margins_r01) with extracted parasitics at both corners, in functional mode. The first two columns are taken without a driver on ``clk``, as the timing models are written, and the minimum and maximum there are the models' clock tree path. The last column puts the constraints' BUFx4_ASAP7_75t_L on ``clk``, which delays every register by about 36 ps at the slow corner and 14 ps at the fast corner. The macro clock pins lie within 17.8 ps (slow) and 12.9 ps (fast) of the registers' mean, as read by the target checks of run signoff_r05.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Mean register arrival
-     - Model's clock tree path, min to max (rise)
+     - Register arrival, min to max
+     - With the BUFx4 driver, mean (min to max)
    * - slow (SS)
-     - 276 ps
-     - 255 to 324 ps
+     - 268.2 ps
+     - 244.7 to 305.1 ps
+     - 304.2 ps (280.1 to 341.2 ps)
    * - fast (FF)
-     - 173 ps
-     - 156 to 205 ps
-
-With the constraints' own BUFx4 driver on ``clk``, the mean arrival at the slow corner is 320 ps.
+     - 168.4 ps
+     - 153.8 to 193.0 ps
+     - 182.7 ps (168.8 to 207.3 ps)
 
 Port timing
 ===========
 
-Every input is registered before any logic, and every west, east and AHB output comes straight from a register. The budgets below are the external delays of the constraints, counted from the mean clock arrival at the block's registers, with 30 ps of setup and 8 ps of hold uncertainty on the 1,250 ps period. Every input is driven by a BUFx4_ASAP7_75t_L, ``clk`` included. The last two columns are the block's own figures at the slow corner, measured on the database of run cts_r01 as above, so they are estimates. The setup is the slow model's latest requirement at the pins, counted from the clock edge at ``clk``. The clock-to-output is the latest one at the port's load in the database without derates, which the model matches within 2%.
+Every west, east and AHB output comes straight from a register, and the west inputs are registered before any logic. The budgets below are the external delays of the constraints, counted from the mean clock arrival at the block's registers, with 30 ps of setup and 8 ps of hold uncertainty on the 1,250 ps period. Every input is driven by a BUFx4_ASAP7_75t_L, ``clk`` included.
+
+The last four columns are the block's own figures, measured by ``make margins`` on release 1.0's final database (run margins_r01) with extracted parasitics at both corners, in functional mode. They are timed as the timing models are, without derates, clock uncertainty or a driver on any input, so you add your own. Each counts from the clock edge at the ``clk`` pin:
+
+* Setup at the pins is how long before that edge a change at an input must arrive to meet setup at every register that it reaches, and hold is how long after the edge the input must stay. Each is the worst over the interface's inputs and both data edges.
+* Clock to output is the latest and the earliest arrival at the interface's outputs, at the port's load.
+
+The setup and hold figures equal the arcs of release 1.0's timing models to 0.1 ps. The worst setup on the east and AHB interfaces comes from inputs that pass through logic before their first register (``llc_req_valid`` into the LLC request queue's enables, and the AHB address phase into the register read data). Inputs with no timed path in functional mode have no figure: 75 west, 13 east and 37 AHB inputs, and ``scan_en``, ``test_mode`` and ``bist_mode``, which the constraints hold. Neither have the 71 outputs that the design ties off.
 
 .. list-table::
    :header-rows: 1
@@ -225,41 +255,53 @@ Every input is registered before any logic, and every west, east and AHB output 
      - Input delay, max / min
      - Output delay, max / min
      - Load
-     - Setup at the pins (slow)
-     - Clock to output (slow)
+     - Setup / hold at the pins, slow
+     - Setup / hold at the pins, fast
+     - Clock to output, latest / earliest, slow
+     - Clock to output, latest / earliest, fast
    * - mesh stop
      - west
      - 810 / 50 ps
      - 810 / 0 ps
      - 8 fF
-     - -195 ps
-     - 457 ps
+     - -132.9 / 192.2 ps
+     - -97.5 / 136.5 ps
+     - 467.1 / 388.6 ps
+     - 269.5 / 233.4 ps
    * - LLC pipeline
      - east
      - 500 / 50 ps
      - 500 / 0 ps
      - 5 fF
-     - 124 ps
-     - 441 ps
+     - 249.7 / 218.2 ps
+     - 108.6 / 145.4 ps
+     - 463.9 / 361.3 ps
+     - 265.2 / 215.8 ps
    * - AHB-Lite and ``rst_n``
      - south
      - 560 / 50 ps
      - 560 / 0 ps
      - 5 fF
-     - 89 ps
-     - 491 ps
+     - 160.6 / 220.8 ps
+     - 71.1 / 142.2 ps
+     - 498.9 / 386.5 ps
+     - 282.5 / 232.9 ps
    * - scan and BIST
      - south
      - 500 / 0 ps
      - 500 / 0 ps
      - 5 fF
-     - -121 ps
-     - 542 ps
+     - -133.9 / 222.1 ps
+     - -90.4 / 139.5 ps
+     - 519.4 / 400.8 ps
+     - 310.6 / 239.0 ps
    * - every port, shift mode (10,000 ps)
      - all
      - 4,000 / 0 ps
      - 4,000 / 0 ps
      - as above
+     - 
+     - 
      - 
      - 
 
@@ -302,46 +344,65 @@ Each group runs March C- on the solid background and then one six-operation elem
 Timing margins
 --------------
 
-The controller broadcasts a 16-bit bus and two group enables from registers, and each collar registers them beside its macro for one cycle. So the bus has a full cycle to cross the block, and the collar's own register drives the macro's inputs through one multiplexer. A collar compares the read data in the cycle after the read, and its sticky fail bit returns to the controller through one register stage. The worst slacks below were measured by ``make views`` on the database of run cts_r01 (clock tree stage, parasitics estimated from placement) at the slow corner, with each mode's constraints. The macros are timed by their abstract models, so these are estimates.
+The controller broadcasts a 16-bit bus and two group enables from registers, and each collar registers them beside its macro for one cycle. So the bus has a full cycle to cross the block, and the collar's own register drives the macro's inputs through one multiplexer. A collar compares the read data in the cycle after the read, and its sticky fail bit returns to the controller through one register stage. The worst slacks below were measured by ``make margins`` on release 1.0's final database (run margins_r01) with extracted parasitics at both corners: the BIST paths with the BIST mode's constraints, and the paths through the collar multiplexers with the functional constraints, each with its derates and uncertainty. The macros are timed by their abstract models, so these are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Path
-     - Setup slack
-     - Hold slack
+     - Setup slack, slow
+     - Hold slack, slow
+     - Setup slack, fast
+     - Hold slack, fast
    * - bist
      - controller to collar registers
-     - 720 ps
-     - 48 ps
+     - 754.0 ps
+     - 85.7 ps
+     - 904.0 ps
+     - 40.2 ps
    * - bist
      - collar registers to macro inputs
-     - 665 ps
-     - 81 ps
+     - 562.5 ps
+     - 53.1 ps
+     - 853.5 ps
+     - 0.3 ps
    * - bist
      - macro read data to the collars' fail bits
-     - 600 ps
-     - 262 ps
+     - 653.5 ps
+     - 213.7 ps
+     - 781.4 ps
+     - 205.7 ps
    * - bist
      - fail bits to the controller
-     - 734 ps
-     - 58 ps
+     - 733.2 ps
+     - 67.7 ps
+     - 960.1 ps
+     - 30.6 ps
    * - func
      - functional logic to macro inputs, through the collar multiplexer
-     - 3 ps
-     - 84 ps
+     - 15.2 ps
+     - 72.0 ps
+     - 415.7 ps
+     - 7.9 ps
    * - func
      - macro read data to functional logic
-     - 394 ps
-     - 241 ps
+     - 386.4 ps
+     - 204.7 ps
+     - 638.4 ps
+     - 196.9 ps
 
-BIST paths keep more than half a cycle in hand. The functional paths to the macro inputs, which carry the collar multiplexer, are the critical ones of the block (an LLC request register to a filter macro's address), and they met setup by 3 ps on that database. Hold is signed off at the fast corner.
+BIST paths keep more than half a cycle of setup in hand. The functional paths to the macro inputs, which carry the collar multiplexer, are the tightest of these, and they meet setup by 15.2 ps at the slow corner (a filter macro's address, ``addr_in[7]`` of way 5 in set half 0). Hold is tightest at the fast corner, where the collar's write enable of the replacement macro in set half 1 meets it by 0.3 ps in BIST mode. ``make margins`` writes one report for each corner and mode, ``build/views/margins_<corner>_<mode>.txt``, and fails without a report when a group has no path.
 
 Checks
 ======
 
-The check target reads the abstract and each model back in a fresh openroad session with the kit's technology LEF. It counts the abstract's pins by edge and layer, the supply straps on M9 and the obstructed layers, and the model's signal pins against the abstract's. It instantiates the model in a small top, reports a few arcs, and compares each output's clock-to-output in the model with the database's at that corner, timed without derates in a session of its own. A difference of more than 2% fails, since table interpolation between the model's load points costs less and a missed or doubled derate costs 5%. The check failed as it should on a slow model swapped for the fast one.
+The check target reads the abstract and a corner's two models back in a fresh openroad session with the kit's technology LEF. It counts the abstract's pins by edge and layer, the supply straps on M9 and the obstructed layers, and each model's signal pins against the abstract's, and it fails when the late and the early model differ in any input pin or setup and hold arc. It instantiates the block in a small top with the late model read as ``-max`` and the early one as ``-min``, reports a few arcs, and compares them with the database at that corner, timed without derates in a session of its own with the same constraints:
+
+* the late model's clock-to-output with the database's latest, and the early model's with the database's earliest, for each output. A difference of more than 2% fails, since table interpolation between the model's load points costs less, a missed or doubled derate costs 5% and a late table in place of the early one up to 4%.
+* the late model's setup and the early model's hold requirement of each input, for a rising and a falling input, with the database's, timed from the pin to every register that it reaches with no input delay and no clock uncertainty. A difference of more than 2% or 1 ps, whichever is larger, fails. Requirements near zero are common (``ahb_hwdata[5]`` needs -7.7 ps of setup at the slow corner), and 2% of them is below the 0.1 ps to which the figures are recorded.
+
+An output or input that has an arc in the models and no path in the database, or the reverse, fails too. The check failed as it should on a slow model swapped for the fast one. On run views_r01 it also failed on the late table written as the early one (all 172 outputs over 2% at each corner) and on three input arcs moved by +10 ps, +1.5 ps and -8 ps.
 
 On the database of run cts_r01 both checks passed: 536 pins (534 signal), 265 west and 132 east on M4, 137 south on M5, 12 ``VDD`` and 12 ``VSS`` straps on M9, and 534 signal pins in each model. The largest clock-to-output difference was 4.3 ps at the slow corner and 4.8 ps at the fast corner (``ahb_hrdata[26]``, whose pin is 22 ps of wire from its buffer).
 
@@ -366,4 +427,25 @@ Setup (+3.5 ps at SS), hold (+0.3 ps), slew (no pin over), routing, DRC (on the 
 Views from the final database
 =============================
 
-``make views`` ran on the final database and GDS of run signoff_r05 in about 40 minutes, before its ``make signoff``, which found them up to date, and again within the ``make signoff`` of run signoff_r06, whose small views are byte for byte the committed ones. Every view was written. The abstract check passed at both corners with the same pin counts as above. With the output arcs timed again, both models pass their check: the largest clock-to-output difference is 0.1 ps at the slow corner (``ahb_hrdata[9]``) and 0.1 ps at the fast corner (``ahb_hrdata[10]``); on run signoff_r03 it was 0.2 and 0.1 ps. On run signoff_r02, with the writer's tables alone, the slow model passed at 4.8 ps and the fast model failed at ``ahb_hrdata[17]`` (239.7 ps against 245.4 ps). The GDS of run signoff_r06, the release, has the SHA-256 checksum ``07a207e7169544dad32271a382ae2398bfc65a275aa5be27b209d3371a729f4c``; that of run signoff_r05 (``e3586000a94d402898a5fa62542a15f290b52eb950c72d420f53e5fd59db9006``) differs only in the dates of its library and structure records. The release notes give the checksums of the other large views.
+``make views`` ran on the final database and GDS of run signoff_r05 in about 40 minutes, before its ``make signoff``, which found them up to date, and again within the ``make signoff`` of run signoff_r06, whose small views were byte for byte those committed with release 1.0. Every view was written. The abstract check passed at both corners with the same pin counts as above. With the output arcs timed again, both models pass their check: the largest clock-to-output difference is 0.1 ps at the slow corner (``ahb_hrdata[9]``) and 0.1 ps at the fast corner (``ahb_hrdata[10]``); on run signoff_r03 it was 0.2 and 0.1 ps. On run signoff_r02, with the writer's tables alone, the slow model passed at 4.8 ps and the fast model failed at ``ahb_hrdata[17]`` (239.7 ps against 245.4 ps). The GDS of run signoff_r06, the release, has the SHA-256 checksum ``07a207e7169544dad32271a382ae2398bfc65a275aa5be27b209d3371a729f4c``; that of run signoff_r05 (``e3586000a94d402898a5fa62542a15f290b52eb950c72d420f53e5fd59db9006``) differs only in the dates of its library and structure records. The release notes give the checksums of the other large views.
+
+Run views_r01 wrote the late and early models of both corners again from release 1.0's final database (the build of run signoff_r06), timed the ports on the same database, and both checks passed. Its late models equal those of release 1.0 except for their comment, and its four models are the committed ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run views_r01
+     - Slow corner
+     - Fast corner
+   * - late clock-to-output, largest difference
+     - 0.1 ps at ``ahb_hrdata[9]``
+     - 0.1 ps at ``ahb_hrdata[10]``
+   * - early clock-to-output, largest difference
+     - 0.1 ps at ``llc_res_data[20]``
+     - 0.1 ps at ``ahb_hrdata[26]``
+   * - setup and hold of the 162 timed inputs, largest difference
+     - 0.0 ps, to the 0.1 ps of the recorded figures
+     - 0.0 ps, to the 0.1 ps of the recorded figures
+   * - earliest clock-to-output before the latest, at most
+     - 31.5 ps at ``ahb_hrdata[9]``
+     - 12.1 ps at ``scan_out[1]``

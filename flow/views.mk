@@ -12,13 +12,14 @@ VIEWS_CORNERS := slow fast
 VIEWS_MODES := func bist shift
 VIEWS_SPEF := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/kilgore_rfo_%.spef)
 VIEWS_LIB := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/kilgore_rfo_%.lib)
+VIEWS_LIB_EARLY := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/kilgore_rfo_%_min.lib)
 VIEWS_SDC := $(VIEWS_MODES:%=$(VIEWS_DIR)/kilgore_rfo_%.sdc)
 VIEWS_TIMING := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/kilgore_rfo_%.timing.txt)
 VIEWS_CHECK := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/check_%.txt)
 VIEWS_COLLAR := $(VIEWS_DIR)/collar_timing_bist.txt $(VIEWS_DIR)/collar_timing_func.txt
 
 # Small views are committed in views/, large ones stay in the build
-VIEWS_SMALL := $(VIEWS_DIR)/kilgore_rfo.lef $(VIEWS_LIB) $(VIEWS_SDC) $(VIEWS_DIR)/kilgore_rfo_pins.tsv \
+VIEWS_SMALL := $(VIEWS_DIR)/kilgore_rfo.lef $(VIEWS_LIB) $(VIEWS_LIB_EARLY) $(VIEWS_SDC) $(VIEWS_DIR)/kilgore_rfo_pins.tsv \
 	$(VIEWS_DIR)/kilgore_rfo_macros.tsv $(VIEWS_DIR)/kilgore_rfo_scan_chains.tsv
 VIEWS_LARGE := $(VIEWS_DIR)/kilgore_rfo.gds $(VIEWS_SPEF) $(VIEWS_DIR)/kilgore_rfo.v $(VIEWS_DIR)/kilgore_rfo_pg.v \
 	$(VIEWS_DIR)/kilgore_rfo_scan_order.txt
@@ -104,15 +105,21 @@ $(VIEWS_DIR)/model_sdc/kilgore_rfo_func.sdc: $(wildcard constraints/*.sdc)
 # Timing models, one session a corner with only its libraries. The session
 # also times each output again at seven loads and puts those figures into
 # the model, because the writer leaves the output wire out of its load tables.
+# It writes the late model (latest paths) and then the early one (earliest
+# paths) beside it.
 $(VIEWS_LIB): $(VIEWS_DIR)/kilgore_rfo_%.lib: $(VIEWS_DIR)/kilgore_rfo_%.spef $(VIEWS_DIR)/model_sdc/kilgore_rfo_func.sdc \
 		flow/views/load.tcl flow/views/liberty.tcl
-	@$(call VIEWS_SESSION,writing the $* timing model,liberty,VIEWS_CORNER=$*)
+	@$(call VIEWS_SESSION,writing the $* timing models,liberty,VIEWS_CORNER=$*)
+	@test -s $(VIEWS_DIR)/kilgore_rfo_$*_min.lib || { echo "views: the early $* model was not written"; rm -f $@; exit 1; }
 
-# The database's own clock-to-output under the same constraints, in a
-# session of its own, for the check of the models
+$(VIEWS_LIB_EARLY): $(VIEWS_DIR)/kilgore_rfo_%_min.lib: $(VIEWS_DIR)/kilgore_rfo_%.lib
+	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
+
+# The database's own clock-to-output and input setup and hold under the same
+# constraints, in a session of its own, for the check of the models
 $(VIEWS_TIMING): $(VIEWS_DIR)/kilgore_rfo_%.timing.txt: $(VIEWS_DIR)/kilgore_rfo_%.spef \
 		$(VIEWS_DIR)/model_sdc/kilgore_rfo_func.sdc flow/views/load.tcl flow/views/port_timing.tcl flow/views/timing.tcl
-	@$(call VIEWS_SESSION,timing the outputs at the $* corner,port_timing,VIEWS_CORNER=$*)
+	@$(call VIEWS_SESSION,timing the ports at the $* corner,port_timing,VIEWS_CORNER=$*)
 
 # Constraints by mode, as resolved on the database
 $(VIEWS_SDC): $(VIEWS_DIR)/kilgore_rfo_%.sdc: $(VIEWS_DIR)/kilgore_rfo_slow.spef flow/views/load.tcl flow/views/sdc.tcl \
@@ -124,10 +131,10 @@ $(VIEWS_COLLAR): $(VIEWS_DIR)/collar_timing_%.txt: $(VIEWS_DIR)/kilgore_rfo_slow
 		flow/views/collar_timing.tcl $(wildcard constraints/*.sdc)
 	@$(call VIEWS_SESSION,timing the collar paths in $* mode,collar_timing,VIEWS_MODE=$*)
 
-# Read the abstract and each model back in a fresh session
+# Read the abstract and each corner's two models back in a fresh session
 $(VIEWS_CHECK): $(VIEWS_DIR)/check_%.txt: $(VIEWS_DIR)/kilgore_rfo.lef $(VIEWS_DIR)/kilgore_rfo_%.lib \
-		$(VIEWS_DIR)/kilgore_rfo_%.timing.txt $(VIEWS_DIR)/kilgore_rfo_func.sdc flow/views/check.tcl flow/views/timing.tcl
-	@$(call VIEWS_SESSION,checking the abstract and the $* model,check,VIEWS_CORNER=$*)
+		$(VIEWS_DIR)/kilgore_rfo_%_min.lib $(VIEWS_DIR)/kilgore_rfo_%.timing.txt $(VIEWS_DIR)/kilgore_rfo_func.sdc flow/views/check.tcl flow/views/timing.tcl
+	@$(call VIEWS_SESSION,checking the abstract and the $* models,check,VIEWS_CORNER=$*)
 
 # Checksums of the large views, which are never committed
 $(VIEWS_SUMS): $(VIEWS_LARGE)

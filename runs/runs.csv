@@ -34,3 +34,5 @@ signoff_r05_eco_in_flow,c6bab37,final (sign-off of eco_r04),3.5,0,0.3,0,0,43002,
 mutants_r05_late_faults,c6bab37,mutants (bench d1e5d34),,,,,,,,,,signoff run --only mutants at d1e5d34 on 3 cores in 723 s; 26 of 30 caught (bar 26) and 19 of 20 in control; survivor 7 now caught by the BIST fault run's late faults in group 1; survivors 9 15 19 20; the pending row then had nothing to fail and was removed
 signoff_r06_clean_checkout,c6bab37,final (make signoff from a clean checkout),3.5,0,0.3,0,0,43002,10371,79897,18.2,make signoff --record in a fresh clone with an empty build folder on 12 threads (stages through the detailed route at 383dbe1 and ab356db with the same flow inputs; ECO onwards at f221b9f after a session stop); SIGNOFF PASS 28 passed; own checks pass; mutants 26 of 30; gatesim 24 of 24 with the late-fault BIST run; routed ECO and final databases byte-identical to route_r09 and signoff_r05; eco 6088 s eco_patch 435 s
 release_r01,c6bab37,signoff run --release on signoff_r06,3.5,0,0.3,0,0,43002,10371,79897,18.2,signoff run --release -j 10 at f221b9f on the databases and views of signoff_r06 in 1864 s; SIGNOFF PASS 30 passed (lock and record included; 16 recorded figures within tolerance); mutants 26 of 30 with survivor 19 proved equivalent and its replacement 30 surviving
+views_r01_early_models,c6bab37,views (timing models of signoff_r06's final database),,,,,,,,,,late and early Liberty per corner (read_liberty -max and -min); views check passes at SS and FF: late 0.1/0.1 ps early 0.1/0.1 ps and the setup and hold arcs of 162 inputs 0.0 ps against the database; fails on the late table as the early one (172 outputs at each corner) and on 3 moved input arcs; SPEF copied from signoff_r06
+margins_r01,c6bab37,timing margins (make margins on signoff_r06's final database),,,,,,,,,,BIST and collar paths setup/hold at SS and FF with extracted SPEF (worst setup 15.2 ps func logic to macros at SS; worst hold 0.3 ps BIST collar to replacement macro we_in at FF); port setup/hold at the pins and clock-to-output per interface and register clock arrival with and without the BUFx4 driver; 4 sessions in 760 s on 4 threads; fails with no report on bist_mode held at 0 (FLW-0972) and on a missing SPEF (FLW-0962)

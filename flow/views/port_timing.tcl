@@ -26,5 +26,17 @@ puts $record [format "nominal_mean_clock_arrival_ps %.1f" [mean_clock_arrival cl
 foreach {port late early} [output_arrivals] {
   puts $record [format "nominal %s %.1f %.1f" $port $late $early]
 }
+
+# Record each input's setup and hold requirement as the model's constraint
+# arcs define it: nominal, from an input delay of zero at the clock's edge,
+# and without clock uncertainty
+set_clock_uncertainty 0 [get_clocks clk]
+set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
+set inputs 0
+foreach {port setup_rise setup_fall hold_rise hold_fall} [input_requirements] {
+  puts $record "input $port $setup_rise $setup_fall $hold_rise $hold_fall"
+  incr inputs
+}
+utl::info FLW 946 "recorded the setup and hold requirements of $inputs inputs"
 close $record
 check_output $timing
