@@ -2,10 +2,26 @@
 kilgore_rfo release notes
 ==========================
 
+Release 1.0.1
+=============
+
+Release 1.0.1 is release 1.0's layout with two corrections to the hand-off that a reading of release 1.0 found. The RTL, the bench, the flow, the constraints and the database are those of release 1.0; only the view writers, their checks, the committed timing models and the documents change. Its scripts, views and documents are those of commit 109f953, and the commit that adds these notes changes only documents and run records. No tag exists in the repository, so each release is named by its commit.
+
+What changed
+------------
+
+* Early timing models. Release 1.0 gave each corner one model, with every output arc from the latest path, so a top that timed hold through it saw the block's outputs up to 17.4 ps late at SS and 9.2 ps at FF. Each corner now has a late model (``kilgore_rfo_slow.lib``, ``kilgore_rfo_fast.lib``, for ``read_liberty -max``) and an early model (``kilgore_rfo_slow_min.lib``, ``kilgore_rfo_fast_min.lib``, for ``read_liberty -min``), both retimed on the database at seven loads. The views check compares the late and the early clock-to-output of every output, and the setup and hold requirement of every input, with the database's own timing at both corners, within 2% (1 ps for the inputs' near-zero figures). It failed as it should on the late table written as the early one and on moved input arcs (run views_r01). The late models differ from release 1.0's only in their comment line.
+* Hand-off figures from the final database. The integration notes' clock table, port timing table and BIST timing margins table came from the clock tree stage of run cts_r01 with parasitics estimated from placement. ``make margins`` now measures every one of them on the final database with extracted parasitics at both corners, the BIST paths in BIST mode and the rest in functional mode (run margins_r01), and the notes give those figures.
+
+The build
+---------
+
+The views of release 1.0.1 were built in the clean checkout of run signoff_r06, whose final database is the file that run signoff_r06 wrote (SHA-256 ``4f29afd0096b016451cf87a83a64a2a9ddf12a19f9a566985f1d261ec1f4a74a``). That checkout was moved to commit 109f953 and ran ``make views margins VIEWS_THREADS=2`` (run views_r02). No flow stage ran again, since no stage's inputs had changed, and of the views only the models, the port timing, the checks and the margins were rebuilt. The large views keep release 1.0's checksums, the netlist's among them, and every small view that make built is byte for byte the committed one. Both views checks passed, with the late and early clock-to-output within 0.1 ps and every input arc within 0.05 ps, and ``signoff run signoff/kilgore_rfo.toml --only rebuilt`` passed its 5 items. A whole ``make signoff`` was not run for release 1.0.1, because its database is release 1.0's own.
+
 Release 1.0
 ===========
 
-Release 1.0 of kilgore_rfo is the design at commit f221b9f, built from a clean checkout with an empty build folder by ``make signoff`` (run signoff_r06), and judged again with the release bars by ``signoff run signoff/kilgore_rfo.toml --release`` on the same databases (run release_r01). The release is tagged ``v1.0``. The tagged commit adds to f221b9f only these notes, the run records in runs/, the README, the views' README and the documents in doc/; the flow, the constraints, the RTL, the bench, the sign-off configuration and the committed views are those of f221b9f.
+Release 1.0 of kilgore_rfo is the design at commit f221b9f, built from a clean checkout with an empty build folder by ``make signoff`` (run signoff_r06), and judged again with the release bars by ``signoff run signoff/kilgore_rfo.toml --release`` on the same databases (run release_r01). Its notes are commit a391a6e, which adds to f221b9f only these notes, the run records in runs/, the README, the views' README and the documents in doc/; the flow, the constraints, the RTL, the bench, the sign-off configuration and the committed views are those of f221b9f.
 
 Verdicts
 --------
@@ -143,7 +159,7 @@ Nothing is on the pending list, and no check is waived. These are the limits of 
 * Four mutants survive (the issue stage's op field at the expiry code while nothing issues, the hint queue's prefetch words without reset, and the filter's read-stage words and syndrome without their reset values), and one in the control draw (the resolve stage's outcome-valid condition with its test for hints held true). None of them reached a port in any bench run. Whether the equivalence proof of the read-stage words' mutant ends within its time limit varies between runs: in run release_r01 it ended and found that mutant equivalent, and the one drawn in its place (the LLC result queue's reset write with an inverted address bit) survived. The score was 26 of 30 in runs mutants_r05, signoff_r06 and release_r01.
 * The ECO routes the whole design again rather than only the changed nets, since routing only those among the kept wires did not converge on this design (runs eco_r02 and eco_r03). A metal-only ECO could not be built on it. The detailed route and the ECO each take about 75 to 100 minutes on 12 threads.
 * The router's result depends on the thread count; the release's databases are those of 12 threads.
-* The timing models take each output arc from its latest path; the earliest path can be up to 17.6 ps sooner at SS, which a hold check at the top must keep as margin. The models' input arcs are the writer's own and are not compared with the database.
+* The timing models of release 1.0 take each output arc from its latest path; the earliest path can be up to 17.4 ps sooner at SS, which a hold check at the top must keep as margin. The models' input arcs are the writer's own and are not compared with the database. Release 1.0.1 corrects both.
 * In shift mode OpenSTA leaves about 1,100 scan inputs untimed behind the tracker's clock gates; the sign-off command times them.
-* The port budgets and clock latencies in the integration notes' tables were measured on the database of run cts_r01 and are estimates; the final database's clock arrivals are given beside them, but the models' tree path range was not read again.
+* The port budgets and clock latencies in the integration notes' tables of release 1.0 were measured on the database of run cts_r01 and are estimates. Release 1.0.1 measures them on the final database.
 * The Murphi models of the protocol and the pipeline run outside CI (``make model``), and CI runs the flow only through global placement; the whole flow runs only in ``make signoff``.

@@ -36,3 +36,4 @@ signoff_r06_clean_checkout,c6bab37,final (make signoff from a clean checkout),3.
 release_r01,c6bab37,signoff run --release on signoff_r06,3.5,0,0.3,0,0,43002,10371,79897,18.2,signoff run --release -j 10 at f221b9f on the databases and views of signoff_r06 in 1864 s; SIGNOFF PASS 30 passed (lock and record included; 16 recorded figures within tolerance); mutants 26 of 30 with survivor 19 proved equivalent and its replacement 30 surviving
 views_r01_early_models,c6bab37,views (timing models of signoff_r06's final database),,,,,,,,,,late and early Liberty per corner (read_liberty -max and -min); views check passes at SS and FF: late 0.1/0.1 ps early 0.1/0.1 ps and the setup and hold arcs of 162 inputs 0.0 ps against the database; fails on the late table as the early one (172 outputs at each corner) and on 3 moved input arcs; SPEF copied from signoff_r06
 margins_r01,c6bab37,timing margins (make margins on signoff_r06's final database),,,,,,,,,,BIST and collar paths setup/hold at SS and FF with extracted SPEF (worst setup 15.2 ps func logic to macros at SS; worst hold 0.3 ps BIST collar to replacement macro we_in at FF); port setup/hold at the pins and clock-to-output per interface and register clock arrival with and without the BUFx4 driver; 4 sessions in 760 s on 4 threads; fails with no report on bist_mode held at 0 (FLW-0972) and on a missing SPEF (FLW-0962)
+views_r02_release_1_0_1,c6bab37,views and margins of release 1.0.1 on signoff_r06's final database,,,,,,,,,,make views margins at 109f953 in the clean checkout of signoff_r06; no flow stage reran; views check pass at SS and FF (late and early within 0.1 ps; input arcs 0.0 ps); all small views byte-identical to views/; large view checksums those of release 1.0; margins equal margins_r01; signoff --only rebuilt PASS 5 of 5
