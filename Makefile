@@ -8,11 +8,13 @@ SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_ARGS ?=
 
-.PHONY: help test test-function bench mutants signoff
+.PHONY: help test test-function test-eco-function bench mutants eco_mutants signoff
 
 help:
 	@echo "make test       the CI suite: bench, coverage and mutants, flow through global placement, early sign-off, floorplan check"
 	@echo "make bench      the testbench on the RTL, through signoff"
+	@echo "make eco_synth  release 1.1: the RTL with eco/rtl.patch, synthesised as release 1.0"
+	@echo "make eco_mutants  release 1.1: the mutant check on the patched RTL and bench"
 	@echo "make model      the Murphi models of the protocol and the pipeline"
 	@echo "make place      the flow through detailed placement, with the placed timing report"
 	@echo "make gds        the flow to the routed, filled database and its GDS"
@@ -23,17 +25,24 @@ help:
 	@echo "make analysis  the known risks, power, IR drop, BIST and scan figures of a finished run (doc/analysis.rst)"
 
 # The CI suite, which the README names as the test command
-test: test-function flow_ci
+test: test-function test-eco-function flow_ci
 
 # Function checks on the RTL
 test-function:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Function checks on release 1.1, from the patched copies
+test-eco-function: eco_sources
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff/eco_function
 
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
 
 mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
+
+eco_mutants: eco_sources
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/eco_mutants
 
 # The whole sign-off: the hand-off views, which the command holds to the
 # committed ones, every check of the command, then the project's own
@@ -54,3 +63,4 @@ include flow/margins.mk
 include flow/pictures.mk
 include flow/analysis.mk
 include model/model.mk
+include eco/eco.mk

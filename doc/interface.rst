@@ -246,7 +246,7 @@ The AHB-Lite slave has zero wait states (``ahb_hreadyout`` is always high and ``
    * - 0x00
      - ID
      - RO
-     - 0x52464F01
+     - 0x52464F02 from release 1.1 (0x52464F01 in release 1.0)
    * - 0x04
      - CTRL
      - RW
@@ -303,6 +303,10 @@ The AHB-Lite slave has zero wait states (``ahb_hreadyout`` is always high and ``
      - DIAG_DATA_HI
      - RW
      - raw bits 63:32
+   * - 0x3C
+     - EXPIRIES
+     - RW, write clears
+     - [15:0] grants released by their timer, from release 1.1; in release 1.0 the offset is unmapped and reads zero
 
 A read returns the value that the register holds at the end of the read's address phase, so a read that directly follows a write to the same register returns the written value. Fields not listed read as zero, and every register returns to its reset value on ``rst_n``. ``DIAG_CTRL`` reads back its set, way and write fields beside the busy bit. While a diagnostic access is busy, writes to ``DIAG_CTRL``, ``DIAG_DATA_LO`` and ``DIAG_DATA_HI`` are ignored. If a corrected and an uncorrectable error are reported in one cycle, ``ECC_LOG`` records the uncorrectable one. An error in the same cycle as the data phase of a write to ``ECC_CORRECTED`` or ``ECC_UNCORRECTED`` is counted by the other counter but not logged.
 

@@ -336,6 +336,8 @@ A grant goes to ``C`` and carries the entry's index and the hint's transaction I
 
 Any other lookup of the line while the entry is granted (a read, a snoop, another core's store miss, an LLC query, eviction or drop) releases the grant. The entry sends a release to ``C`` and moves to the releasing phase, and the lookup parks. A timer that reaches zero issues an expiry, an internal operation that releases the grant in the same way if the entry is still granted, and does nothing otherwise. The release ack, an internal operation, rewrites the filter entry with ``C`` as its only sharer and owned and pregrant cleared, and frees the entry, or moves it to closing if the grant ack is still due. Grants and releases share one egress class and leave in order, so a release never overtakes its grant.
 
+From release 1.1, ``EXPIRIES`` counts the grants that their timer released. An expiry that finds its entry still granted sends the release and is counted, in the same cycle in which ``RELEASES`` counts that release. An expiry that finds the entry claimed, releasing or closing does nothing and is not counted. ``RELEASES`` counts every release sent, whether a lookup or an expiry caused it.
+
 A lookup of the line while a hint entry is counting acks cancels the pre-grant. The entry finishes counting and is freed with no grant, and the lookup parks until then. A hint for a line that has an entry is dropped. A lookup that finds an entry in any other phase parks.
 
 An entry is freed only by a claim, a release ack, a grant ack in the closing phase, or the last ack of a cancelled or demand round. A store miss that finds no entry makes its requester the owner at its own C4 write, so a hint that arrives after its own store miss finds its core the owner and is dropped.
@@ -371,7 +373,7 @@ straight from the macro pins to the functional logic. A functional write reaches
 while ``test_mode`` is low.
 
 Macros and groups
-~~~~~~~~~~~~~~~~~
+-----------------
 
 The macros are tested in two groups, one after the other, group 0 first. Only the macros of the
 active group are enabled. All macros of a group run in lock
@@ -392,7 +394,7 @@ index    macro                  use                             group
 The index is the bit position of the macro in ``BIST_RESULT``.
 
 March
-~~~~~
+-----
 
 Each group first runs March C- on the solid background (all zeros, written as 0 and read as 0,
 or inverted to all ones):
@@ -416,7 +418,7 @@ pulled low. A four-operation element (wD, rD, w~D, r~D) misses some of these fau
 example one in which bit 6 falls and pulls bit 7 low.
 
 Cycle count
-~~~~~~~~~~~
+-----------
 
 A group takes 10 x 256 + 6 x 6 x 256 = 11,776 operations, and both groups 23,552, one
 operation per cycle. ``bist_done`` rises 23,556 cycles after the clock edge that samples
@@ -426,7 +428,7 @@ and the result register. The count is within the specification's limit of 30,000
 6,444 cycles to spare. ``BIST_CYCLES`` reads the same count.
 
 Running BIST
-~~~~~~~~~~~~
+------------
 
 1. Hold ``rst_n`` high, ``test_mode`` low and ``bist_mode`` high.
 2. Raise ``bist_start``. The controller starts on the rising edge of ``bist_start`` while
@@ -446,7 +448,7 @@ At the start the controller sends a clear, which empties the sticky fail bit of 
 ``rst_n`` clears them as well.
 
 BIST bus
-~~~~~~~~
+--------
 
 The controller drives the bus and the two group enables (``bist_run[1:0]``) from registers.
 Each collar registers them for one cycle beside its macro, and only the collars of the
@@ -468,7 +470,7 @@ A collar compares the read data in the cycle after the macro has read it, agains
 word that it pipelined alongside.
 
 Fault planting in simulation
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+----------------------------
 
 The simulation models in ``models/`` take up to six faults per run from plusargs, each in the
 macros whose instance path matches a given part of the path. The syntax is at the top of each
@@ -481,7 +483,7 @@ show which macros march in it. A model's read data holds its last value until th
 
 
 Scan
-~~~~
+----
 
 Every flop is a scan flop, collar flops included. The eight chains are stitched by location after placement, from ``scan_in[i]`` to ``scan_out[i]`` on the south edge, and their lengths lie within 5% of each other. ASAP7's scan flop has only an inverted output, so the chains invert, and the stitching records the inversions of each chain. The clock gates' test enable is ``scan_en``. ``test_mode`` holds the functional write enables of every macro low, so scan capture never writes a macro.
 
