@@ -15,6 +15,9 @@ help:
 	@echo "make bench      the testbench on the RTL, through signoff"
 	@echo "make eco_synth  release 1.1: the RTL with eco/rtl.patch, synthesised as release 1.0"
 	@echo "make eco_mutants  release 1.1: the mutant check on the patched RTL and bench"
+	@echo "make eco        release 1.1: the ECO on release 1.0's final database, to its GDS and scan chains"
+	@echo "make eco_signoff  release 1.1: the ECO's views, sign-off and own checks"
+	@echo "make eco_pictures RUN=NAME  release 1.1: the die and the patch area with the new cells marked"
 	@echo "make model      the Murphi models of the protocol and the pipeline"
 	@echo "make place      the flow through detailed placement, with the placed timing report"
 	@echo "make gds        the flow to the routed, filled database and its GDS"
@@ -46,7 +49,8 @@ eco_mutants: eco_sources
 
 # The whole sign-off: the hand-off views, which the command holds to the
 # committed ones, every check of the command, then the project's own
-# scripts, each run even when an earlier one misses
+# scripts, each run even when an earlier one misses; then the same for
+# release 1.1, the ECO on release 1.0's final database
 signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
@@ -54,6 +58,7 @@ signoff: gds
 	$(MAKE) --no-print-directory scan_shift || status=1; \
 	$(MAKE) --no-print-directory four_state || status=1; \
 	$(MAKE) --no-print-directory check_targets || status=1; \
+	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	exit $$status
 
 include flow/flow.mk

@@ -51,3 +51,6 @@ $(ECO_BUILD)/synth/kilgore_rfo.v: $(ECO_BUILD)/synth/inputs.sha
 	$(FLOW_TIME)
 
 eco_synth: $(ECO_BUILD)/synth/kilgore_rfo.v
+
+include eco/physical.mk
+include eco/pictures.mk

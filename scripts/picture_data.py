@@ -1,6 +1,11 @@
 # Cells, macros and gcells of a database for the layout pictures
 #
 # Usage: openroad -python -no_init -threads 1 -exit scripts/picture_data.py cells|gcells DB OUT.tsv
+#        openroad -python -no_init -threads 1 -exit scripts/picture_data.py added DB START_DB OUT.txt
+#
+# added lists the logic cells of DB that START_DB does not hold, one name a
+# line. Filler, tap and other physical cells are left out, because a new
+# fill may reuse or drop the start database's filler names.
 #
 # Lengths are in um. A gcell line gives the used and total tracks of its
 # horizontal and of its vertical routing layers. The global router counts a
@@ -11,6 +16,8 @@ import os
 import sys
 
 import odb
+
+PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST", "CORE_ANTENNACELL")
 
 
 def write_outline(block, output):
@@ -88,12 +95,7 @@ def write_gcells(block, output):
     print(f"picture_data: {count} gcells of {len(columns) - 1} x {len(rows) - 1}")
 
 
-def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in ("cells", "gcells"):
-        sys.exit("usage: picture_data.py cells|gcells DB OUT.tsv")
-    kind, path, out = sys.argv[1:]
-
-    # Read the database
+def read_block(path):
     if not os.path.isfile(path):
         sys.exit(f"picture_data: {path} is missing")
     database = odb.dbDatabase.create()
@@ -101,8 +103,42 @@ def main():
     chip = database.getChip()
     if chip is None:
         sys.exit(f"picture_data: {path} holds no design")
-    block = chip.getBlock()
     print(f"picture_data: read {path}")
+    return chip.getBlock()
+
+
+def logic_cells(block):
+    return {inst.getName() for inst in block.getInsts()
+            if not inst.getMaster().isBlock() and inst.getMaster().getType() not in PHYSICAL_TYPES}
+
+
+def write_added(block, start_path, out):
+    names = logic_cells(block)
+    start = logic_cells(read_block(start_path))
+    added = sorted(names - start)
+    print(f"picture_data: {len(names)} logic cells, {len(start)} in the start database, "
+          f"{len(added)} added, {len(start - names)} gone")
+    if not added:
+        sys.exit(f"picture_data: no cell is added to {start_path}")
+    with open(out, "w") as output:
+        output.writelines(name + "\n" for name in added)
+    print(f"picture_data: wrote {out}")
+
+
+def main():
+    if not (len(sys.argv) == 4 and sys.argv[1] in ("cells", "gcells")
+            or len(sys.argv) == 5 and sys.argv[1] == "added"):
+        sys.exit("usage: picture_data.py cells|gcells DB OUT.tsv, or picture_data.py added DB START_DB OUT.txt")
+    kind, path = sys.argv[1:3]
+    out = sys.argv[-1]
+
+    # Read the database
+    block = read_block(path)
+
+    # List the cells that the start database lacks
+    if kind == "added":
+        write_added(block, sys.argv[3], out)
+        return
 
     # Write the outline and the cells or gcells
     with open(out, "w") as output:

@@ -3,6 +3,9 @@
 set database $::env(SCAN_ODB)
 set table $::env(SCAN_TABLE)
 set report build/flow/place_global/scan_chains.tsv
+if {[info exists ::env(SCAN_REPORT)]} {
+  set report $::env(SCAN_REPORT)
+}
 source [file join [file dirname [info script]] chains.tcl]
 
 puts "scan_shift: tracing the chains in $database"

@@ -1,0 +1,302 @@
+# Release 1.1 ECO: route of the changed nets among the held start wires
+
+set ::clock_tree_built 1
+set place_dir $::env(ECO_PLACE_DIR)
+set eco_dir $::env(ECO_DIR)
+set flow_input $place_dir/placed.odb
+source flow/load.tcl
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set started [clock seconds]
+
+proc say {line} {
+  puts "eco: $line"
+}
+
+# Read the nets that the patch changed
+set changed {}
+set file [open $place_dir/changed_nets.txt]
+foreach name [split [string trim [read $file]] \n] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 1121 "the placed database has no net $name"
+  }
+  lappend changed $net
+}
+close $file
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} { incr guided }
+}
+if {$guided != [llength $changed]} {
+  utl::error FLW 1122 "$guided nets have guides, but [llength $changed] changed"
+}
+
+# A copy of the placed database keeps the start wires as they are; the
+# routed wires of the changed nets are copied into it at the end
+set kept_db [odb::dbDatabase_create]
+odb::read_db $kept_db $flow_input
+set kept_block [[$kept_db getChip] getBlock]
+set kept_tech [$kept_db getTech]
+
+# Hold every other routed net: its wires become fixed special wiring in
+# this session's database, so that the router can neither move nor rip
+# them, and its pins are cut from it there, since the router stops with
+# DRT-0300 after its last pass on pins of special nets, which it gives no
+# access point. In run eco_r04 the router ripped start nets to mend its markers.
+# The nets whose wires on M1 or M2 cross the new cells are released instead and routed again within guides
+# drawn over their old wires, because in run eco_r05 the router left
+# shorts at the new cells' pins among the held wires there.
+set shapes {}
+proc h {name} {
+  global hold_name hold_shapes
+  set hold_name $name
+  set hold_shapes {}
+}
+proc r {layer x1 y1 x2 y2} {
+  global hold_shapes
+  lappend hold_shapes [list r $layer $x1 $y1 $x2 $y2]
+}
+proc v {name x y} {
+  global hold_shapes
+  lappend hold_shapes [list v $name $x $y]
+}
+proc e {} {
+  global shapes hold_name hold_shapes
+  dict set shapes $hold_name $hold_shapes
+}
+source $place_dir/hold.tcl
+
+# Zones around the new cells
+set halo 0
+set zones {}
+set file [open $place_dir/new_cells.txt]
+foreach name [split [string trim [read $file]] \n] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1137 "the placed database has no new cell $name"
+  }
+  set box [$inst getBBox]
+  lappend zones [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+close $file
+proc in_zone {x1 y1 x2 y2} {
+  global zones
+  foreach zone $zones {
+    lassign $zone zx1 zy1 zx2 zy2
+    if {$x1 < $zx2 && $x2 > $zx1 && $y1 < $zy2 && $y2 > $zy1} { return 1 }
+  }
+  return 0
+}
+set released {}
+dict for {name net_shapes} $shapes {
+  foreach shape $net_shapes {
+    lassign $shape kind layer x1 y1 x2 y2
+    if {$kind eq "r" && $layer in {M1 M2} && [in_zone $x1 $y1 $x2 $y2]} {
+      lappend released $name
+      break
+    }
+  }
+}
+say "[llength $released] start nets cross the new cells and are routed again"
+
+# Guides over a released net's old wires, snapped to the global route's cells
+set grid_x [lindex [[$block getGCellGrid] getGridX] 1]
+set grid_y [lindex [[$block getGCellGrid] getGridY] 1]
+proc snap_guide {net layer x1 y1 x2 y2} {
+  global grid_x grid_y tech
+  set gx1 [expr {($x1 / $grid_x) * $grid_x}]
+  set gy1 [expr {($y1 / $grid_y) * $grid_y}]
+  set gx2 [expr {(($x2 + $grid_x - 1) / $grid_x) * $grid_x}]
+  set gy2 [expr {(($y2 + $grid_y - 1) / $grid_y) * $grid_y}]
+  if {$layer eq "M1"} { set layer M2 }
+  set guide_layer [$tech findLayer $layer]
+  odb::dbGuide_create $net $guide_layer $guide_layer [odb::new_Rect $gx1 $gy1 $gx2 $gy2] 0
+}
+set via_layers {}
+proc via_layers {name} {
+  global tech block via_layers
+  if {![dict exists $via_layers $name]} {
+    set via [$tech findVia $name]
+    if {$via eq "NULL"} { set via [$block findVia $name] }
+    if {$via eq "NULL"} {
+      utl::error FLW 1129 "no via $name"
+    }
+    dict set via_layers $name [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  }
+  return [dict get $via_layers $name]
+}
+set rerouted $changed
+foreach name $released {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 1128 "the placed database has no net $name"
+  }
+  foreach shape [dict get $shapes $name] {
+    if {[lindex $shape 0] eq "r"} {
+      lassign $shape kind layer x1 y1 x2 y2
+      snap_guide $net $layer $x1 $y1 $x2 $y2
+    } else {
+      lassign $shape kind via x y
+      foreach layer [via_layers $via] {
+        snap_guide $net $layer $x $y [expr {$x + 1}] [expr {$y + 1}]
+      }
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  dict unset shapes $name
+  lappend rerouted $net
+}
+
+# Hold the rest
+set vias {}
+proc find_via {name} {
+  global tech block vias
+  if {![dict exists $vias $name]} {
+    set via [$tech findVia $name]
+    if {$via eq "NULL"} { set via [$block findVia $name] }
+    dict set vias $name $via
+  }
+  return [dict get $vias $name]
+}
+set held 0
+dict for {name net_shapes} $shapes {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 1128 "the placed database has no net $name to hold"
+  }
+  set swire [odb::dbSWire_create $net FIXED]
+  foreach shape $net_shapes {
+    if {[lindex $shape 0] eq "r"} {
+      lassign $shape kind layer x1 y1 x2 y2
+      odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+    } else {
+      lassign $shape kind via x y
+      odb::dbSBox_create $swire [find_via $via] $x $y NONE
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  $net setSpecial
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+  }
+  incr held
+}
+unset shapes
+set regular 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr regular }
+}
+say "held $held nets as fixed wiring; $regular regular nets keep a wire"
+if {$regular} {
+  utl::error FLW 1130 "$regular regular nets still carry wires"
+}
+
+# Route the guided nets alone
+detailed_route -output_drc $eco_dir/route_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1
+set markers [llength [regexp -all -inline -line {^violation type} [read [open $eco_dir/route_drc.rpt]]]]
+say "detailed routing ended with $markers markers in [expr {[clock seconds] - $started}] s"
+if {$markers} {
+  utl::error FLW 1125 "$markers routing markers are left"
+}
+foreach net $rerouted {
+  if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    utl::error FLW 1127 "the changed net [$net getName] is left unrouted"
+  }
+}
+
+# Copy each routed wire into the kept database, through the DEF of this
+# session as a DEF reader would rebuild it
+set file [open $eco_dir/rerouted_nets.txt w]
+foreach net $rerouted {
+  puts $file [$net getName]
+}
+close $file
+write_def $eco_dir/routed_held.def
+exec python3 eco/copy_wires.py $eco_dir/routed_held.def $eco_dir/rerouted_nets.txt $eco_dir/copy_wires.tcl >@ stdout 2>@ stderr
+
+set kept_vias {}
+proc kept_via {name} {
+  global kept_tech kept_block kept_vias
+  if {![dict exists $kept_vias $name]} {
+    set via [$kept_tech findVia $name]
+    set kind tech
+    if {$via eq "NULL"} {
+      set via [$kept_block findVia $name]
+      set kind block
+    }
+    if {$via eq "NULL"} {
+      utl::error FLW 1132 "the kept database has no via $name"
+    }
+    dict set kept_vias $name [list $kind $via]
+  }
+  return [dict get $kept_vias $name]
+}
+proc w {name rule} {
+  global kept_block copy_net copy_encoder copy_rule
+  set copy_net [$kept_block findNet $name]
+  if {$copy_net eq "NULL"} {
+    utl::error FLW 1133 "the kept database has no net $name"
+  }
+  if {[$copy_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$copy_net getWire]
+  }
+  set copy_rule ""
+  if {$rule ne "-"} {
+    set copy_rule [$kept_block findNonDefaultRule $rule]
+    if {$copy_rule eq "NULL"} {
+      utl::error FLW 1134 "the kept database has no rule $rule"
+    }
+  }
+  set copy_encoder [odb::dbWireEncoder]
+  $copy_encoder begin [odb::dbWire_create $copy_net]
+}
+proc p {layer tapered} {
+  global kept_tech copy_encoder copy_rule
+  set tech_layer [$kept_tech findLayer $layer]
+  if {$copy_rule ne "" && !$tapered} {
+    $copy_encoder newPath $tech_layer ROUTED [$copy_rule getLayerRule $tech_layer]
+  } else {
+    $copy_encoder newPath $tech_layer ROUTED
+  }
+}
+proc x {args} {
+  global copy_encoder
+  $copy_encoder addPoint {*}$args
+}
+proc t {name} {
+  global copy_encoder
+  lassign [kept_via $name] kind via
+  if {$kind eq "tech"} {
+    $copy_encoder addTechVia $via
+  } else {
+    $copy_encoder addVia $via
+  }
+}
+proc q {dx1 dy1 dx2 dy2} {
+  global copy_encoder
+  $copy_encoder addRect $dx1 $dy1 $dx2 $dy2
+}
+proc z {} {
+  global copy_encoder copied
+  $copy_encoder end
+  incr copied
+}
+set copied 0
+source $eco_dir/copy_wires.tcl
+
+# Each copy must have the length of the routed wire
+foreach net $rerouted {
+  set copy [[$kept_block findNet [$net getName]] getWire]
+  if {$copy eq "NULL" || [$copy length] != [[$net getWire] length]} {
+    utl::error FLW 1136 "the copy of [$net getName] differs from its routed wire"
+  }
+}
+say "copied the wires of $copied nets into the kept database: [llength $changed] changed, [llength $released] released"
+foreach net [$kept_block getNets] {
+  $net clearGuides
+}
+odb::write_db $kept_db $eco_dir/routed.odb
+say "routed database written in [expr {[clock seconds] - $started}] s"
