@@ -412,6 +412,27 @@ foreach flop $flops {
   say "[$flop getName]: clock [[pin_net $flop CLK] getName] and scan enable [[pin_net $flop SE] getName] from [$neighbour getName]"
 }
 
+# Clock a new flop from the leaf of the start flop that launches its
+# shortest path, where that flop runs free, so that hold on that path does
+# not rest on the skew between two leaves
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach flop $flops {
+  set path [lindex [find_timing_paths -path_delay min -to [get_pins "[$flop getName]/D"] -corner fast] 0]
+  if {$path eq ""} continue
+  set launch_name [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+  set launch [$block findInst [escaped $launch_name]]
+  if {$launch eq "NULL" || [lsearch -exact $start_flops $launch] < 0} continue
+  set clock [pin_net $launch CLK]
+  if {$clock ne [pin_net $flop CLK]} {
+    set iterm [$flop findITerm CLK]
+    $iterm disconnect
+    $iterm connect $clock
+    dict set changed_nets [$clock getName] $clock
+    say "[$flop getName]: clock [$clock getName] from its launching flop $launch_name"
+  }
+}
+
 # Stitch each group of new flops into the chain at the start flop nearest
 # to it, in a nearest-neighbour walk. The groups are even, so every chain
 # keeps its output polarity.
@@ -477,6 +498,81 @@ foreach inst $new_insts {
     }
   }
 }
+
+# Repair hold at the new flops' inputs on the placement estimate at the
+# fast corner, with the flow's 20 ps margin. Buffers go on the new cells'
+# own input pins, so that no start path is slowed.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set hold_margin 20
+set hold_buffers {}
+foreach flop $flops {
+  foreach pin_name {D SI} {
+    set pin [get_pins "[$flop getName]/$pin_name"]
+    for {set round 0} {$round < 6} {incr round} {
+      set path [lindex [find_timing_paths -path_delay min -to $pin -corner fast] 0]
+      if {$path eq ""} break
+      set slack [get_property $path slack]
+      if {$slack >= $hold_margin} break
+      set boundary ""
+      foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] ne "input"} continue
+        set inst [$block findInst [escaped [get_full_name [get_cells -of_objects $point_pin]]]]
+        if {$inst ne "NULL" && [lsearch -exact $new_insts $inst] >= 0} {
+          set boundary $point_pin
+          set boundary_iterm [$inst findITerm [get_property $point_pin lib_pin_name]]
+          break
+        }
+      }
+      if {$boundary eq ""} {
+        utl::warn FLW 1112 [format "hold of %.1f ps at %s has no new cell input to delay" $slack [get_full_name $pin]]
+        break
+      }
+      set old_net [$boundary_iterm getNet]
+      set name u_regs/eco_expiries_hold_[llength $hold_buffers]
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] $name]
+      set new_net [odb::dbNet_create $block ${name}_net]
+      $boundary_iterm disconnect
+      [$buffer findITerm A] connect $old_net
+      [$buffer findITerm Y] connect $new_net
+      $boundary_iterm connect $new_net
+      $buffer setLocation {*}[[$boundary_iterm getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+      lappend hold_buffers $buffer
+      lappend new_insts $buffer
+      dict set changed_nets [$old_net getName] $old_net
+      dict set changed_nets [$new_net getName] $new_net
+      say [format "hold %.1f ps at %s: %s before %s" $slack [get_full_name $pin] $name [get_full_name $boundary]]
+      estimate_parasitics -placement
+    }
+  }
+}
+if {[llength $hold_buffers]} {
+  global_connect
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $hold_buffers $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  estimate_parasitics -placement
+}
+foreach flop $flops {
+  foreach pin_name {D SI} {
+    set path [lindex [find_timing_paths -path_delay min -to [get_pins "[$flop getName]/$pin_name"] -corner fast] 0]
+    if {$path ne ""} {
+      say [format "hold at %s/%s: %.1f ps (estimate)" [$flop getName] $pin_name [get_property $path slack]]
+    }
+  }
+}
+say "[llength $hold_buffers] hold buffers"
 
 # Take the wires off every changed net and keep the guides of those nets
 # alone, so that the detailed router routes them among the start wires
