@@ -37,3 +37,10 @@ release_r01,c6bab37,signoff run --release on signoff_r06,3.5,0,0.3,0,0,43002,103
 views_r01_early_models,c6bab37,views (timing models of signoff_r06's final database),,,,,,,,,,late and early Liberty per corner (read_liberty -max and -min); views check passes at SS and FF: late 0.1/0.1 ps early 0.1/0.1 ps and the setup and hold arcs of 162 inputs 0.0 ps against the database; fails on the late table as the early one (172 outputs at each corner) and on 3 moved input arcs; SPEF copied from signoff_r06
 margins_r01,c6bab37,timing margins (make margins on signoff_r06's final database),,,,,,,,,,BIST and collar paths setup/hold at SS and FF with extracted SPEF (worst setup 15.2 ps func logic to macros at SS; worst hold 0.3 ps BIST collar to replacement macro we_in at FF); port setup/hold at the pins and clock-to-output per interface and register clock arrival with and without the BUFx4 driver; 4 sessions in 760 s on 4 threads; fails with no report on bist_mode held at 0 (FLW-0972) and on a missing SPEF (FLW-0962)
 views_r02_release_1_0_1,c6bab37,views and margins of release 1.0.1 on signoff_r06's final database,,,,,,,,,,make views margins at 109f953 in the clean checkout of signoff_r06; no flow stage reran; views check pass at SS and FF (late and early within 0.1 ps; input arcs 0.0 ps); all small views byte-identical to views/; large view checksums those of release 1.0; margins equal margins_r01; signoff --only rebuilt PASS 5 of 5
+eco_r04_kept_nets_regular,c6bab37 + eco/rtl.patch,ECO route (changed nets guided; start nets regular with their wires),,,,,1008,,,,,release 1.1 ECO on release 1.0's final database; 179 changed nets guided by the incremental global route; no extraction in the routing session; passes 1008 (23 min) 375 (20 min) then DRT-1231 on a start net's pin in pass 3 (the router ripped start nets); 31 GB on 8 threads
+eco_r05_held_nets,c6bab37 + eco/rtl.patch,ECO route (start nets held as fixed special wiring),,,,,94,,,,,80350 start nets held with 1975109 shapes; passes 402 192 168 115 100 94 94 at 2.6 min each; shorts and end-of-line spacing on M2 at the new cells' pins; stopped
+eco_r06_released_nets,c6bab37 + eco/rtl.patch,ECO route (248 start nets over the new cells released),,,,,0,,,,,427 nets routed; passes 839 206 149 9 1 0 in 10 min; then DRT-0300 (no access point on held nets' pins) before the wires were written; repeated with the same result
+eco_r07_held_pins_cut,c6bab37 + eco/rtl.patch,ECO route (held nets' pins cut in the router's copy),,,,,0,,,,,passes 1013 291 182 6 2 2 0 in 12.5 min; wires written; the copy into the kept database stopped on the wire decoder's rectangle query from Tcl
+eco_r08_def_copy,c6bab37 + eco/rtl.patch,ECO routed database (wires copied through the router's DEF),,,,,0,,,,,427 wires rebuilt in the kept copy of the placed database with matching lengths; 13.9 min
+eco_r09_make_eco_signoff,c6bab37 + eco/rtl.patch,final (make eco_signoff on signoff_r06's build),0.8,,-8.2,0,89,43002,10387,80019,18.17,make eco_signoff at 7a71e5d on 8 threads; placed and routed databases byte-identical to eco_r07 and eco_r08; SIGNOFF FAIL 24 passed; failed: slack (hold -8.2 ps at u_resolve/rs_expiry D at FF) routing (89 corner spacing between rerouted and held wires) drc (22 corner-to-corner) rtl (464 registers unpaired or differing outside the patch) rebuilt (no release 1.1 views committed) goals (nets_rerouted 424 over 300) record (no row); equiv lvs gatesim 24/24 mutants frozen pass; own checks pass
+eco_r10_hold_clock,c6bab37 + eco/rtl.patch,ECO final (new flops clocked from their launching flop's leaf; hold repair on new inputs),,,,,,,,,,4 hold buffers on scan links; 184 changed and 249 released nets; passes 1031 271 209 2 0 in 14.4 min; signoff --only slack equiv frozen: slack 54 of 54 pass

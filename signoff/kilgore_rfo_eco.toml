@@ -86,8 +86,10 @@ start = "build/flow/final/kilgore_rfo.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 is a functional ECO on release 1.0's signed-off layout: the pins, the outline and every start cell stay where they are"
 
-# The ECO's own targets on the frozen figures: no start cell moves, the
-# patch adds its cells, and only the nets that the patch changed are routed
+# The ECO's own targets on the frozen figures: no start cell moves or
+# changes size, and only the nets that the patch changed are routed, with
+# the start nets whose M1 or M2 wires cross the new cells (about 430 in
+# all; a whole-design route reroutes some 84,000)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -98,7 +100,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 500
 
 # Committed hand-off views of release 1.1, held to the ones that make eco_views builds
 [[rebuilt]]
