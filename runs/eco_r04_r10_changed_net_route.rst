@@ -142,8 +142,22 @@ pins only: 4 buffers on scan links, 184 changed nets. The route released
 2, 0) and 14.4 minutes.
 
 ``signoff run signoff/kilgore_rfo_eco.toml --only slack,routing,frozen,goals,equiv``
-on that database: slack passed in every mode and corner (54 of 54 items),
-and equiv and frozen passed.
+on that database::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        54 of 54 items passed
+   FAIL  routing      5 of 8 items passed
+           fail rules/Corner_Spacing/M2: 7
+           fail rules/Corner_Spacing/M3: 77
+           fail rules/Corner_Spacing/M4: 1
+   FAIL  goals
+           fail nets_rerouted: 429 (at most 300)
+   figures: setup_slack_ns=0.000336 hold_slack_ns=0.000631
+
+Hold is met (+0.6 ps at worst) and setup with +0.3 ps, both on start paths.
+The bound on rerouted nets has since been set to 500 in the ECO's
+configuration; the goals were not run again.
 
 What is open
 ------------

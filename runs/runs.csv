@@ -43,4 +43,4 @@ eco_r06_released_nets,c6bab37 + eco/rtl.patch,ECO route (248 start nets over the
 eco_r07_held_pins_cut,c6bab37 + eco/rtl.patch,ECO route (held nets' pins cut in the router's copy),,,,,0,,,,,passes 1013 291 182 6 2 2 0 in 12.5 min; wires written; the copy into the kept database stopped on the wire decoder's rectangle query from Tcl
 eco_r08_def_copy,c6bab37 + eco/rtl.patch,ECO routed database (wires copied through the router's DEF),,,,,0,,,,,427 wires rebuilt in the kept copy of the placed database with matching lengths; 13.9 min
 eco_r09_make_eco_signoff,c6bab37 + eco/rtl.patch,final (make eco_signoff on signoff_r06's build),0.8,,-8.2,0,89,43002,10387,80019,18.17,make eco_signoff at 7a71e5d on 8 threads; placed and routed databases byte-identical to eco_r07 and eco_r08; SIGNOFF FAIL 24 passed; failed: slack (hold -8.2 ps at u_resolve/rs_expiry D at FF) routing (89 corner spacing between rerouted and held wires) drc (22 corner-to-corner) rtl (464 registers unpaired or differing outside the patch) rebuilt (no release 1.1 views committed) goals (nets_rerouted 424 over 300) record (no row); equiv lvs gatesim 24/24 mutants frozen pass; own checks pass
-eco_r10_hold_clock,c6bab37 + eco/rtl.patch,ECO final (new flops clocked from their launching flop's leaf; hold repair on new inputs),,,,,,,,,,4 hold buffers on scan links; 184 changed and 249 released nets; passes 1031 271 209 2 0 in 14.4 min; signoff --only slack equiv frozen: slack 54 of 54 pass
+eco_r10_hold_clock,c6bab37 + eco/rtl.patch,ECO final (new flops clocked from their launching flop's leaf; hold repair on new inputs),0.3,,0.6,0,85,,,,,4 hold buffers on scan links; 184 changed and 249 released nets; passes 1031 271 209 2 0 in 14.4 min; signoff --only slack routing frozen goals equiv: slack 54 of 54 equiv and frozen pass; routing 85 corner spacing (M2 7 M3 77 M4 1) between rerouted and held wires; nets_rerouted 429
