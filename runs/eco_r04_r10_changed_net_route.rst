@@ -159,6 +159,11 @@ Hold is met (+0.6 ps at worst) and setup with +0.3 ps, both on start paths.
 The bound on rerouted nets has since been set to 500 in the ECO's
 configuration; the goals were not run again.
 
+The two generators were seen to fail on bad inputs: eco/hold_wires.py on
+a DEF cut short (``hold_wires: FAIL ... has no complete NETS section``) and
+eco/copy_wires.py on a list naming a net that the DEF does not hold
+(``copy_wires: FAIL ... holds 179 of the 185 routed nets``).
+
 What is open
 ------------
 
