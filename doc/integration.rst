@@ -420,7 +420,7 @@ Sign-off status
 
 The block is judged by ``make signoff``, which builds the flow and the views, runs ``signoff run signoff/kilgore_rfo.toml`` over every check in the functional, BIST and shift modes at both corners, and then the scan shift simulation, the four-state simulation and the target checks. Only ``SIGNOFF PASS`` signs the block off.
 
-Release 1.0 is signed off. Run signoff_r06, ``make signoff`` in a fresh clone of commit f221b9f with an empty build folder on 12 threads, gave ``SIGNOFF PASS`` with 28 checks passed, and the project's own checks passed. ``signoff run signoff/kilgore_rfo.toml --release`` on the same build gave ``SIGNOFF PASS`` with 30 checks passed, the lock and the recorded figures among them (run release_r01). "kilgore_rfo release notes" gives the commit, the measured targets and every known limit. Nothing is on the pending list and no check is waived.
+Release 1.0 is signed off, and release 1.0.1 delivers the same database with the early timing models and the final-database figures of these notes (run views_r02). Run signoff_r06, ``make signoff`` in a fresh clone of commit f221b9f with an empty build folder on 12 threads, gave ``SIGNOFF PASS`` with 28 checks passed, and the project's own checks passed. ``signoff run signoff/kilgore_rfo.toml --release`` on the same build gave ``SIGNOFF PASS`` with 30 checks passed, the lock and the recorded figures among them (run release_r01). "kilgore_rfo release notes" gives the commit, the measured targets and every known limit. Nothing is on the pending list and no check is waived.
 
 Setup (+3.5 ps at SS), hold (+0.3 ps), slew (no pin over), routing, DRC (on the deck's sample of 89 of 442 windows), LVS (wires and vias traced to the cells' pins; the kit has no LVS deck), power and IR passed; the project's own checks passed (scan shift, four-state, every target including the clock windows at both corners), and the hand-off views passed their own checks at both corners. The final database of run signoff_r06 is byte for byte that of run signoff_r05, so the figures of run signoff_r05 in these notes hold for the release.
 
