@@ -1,7 +1,9 @@
 # kilgore_rfo release 1.1 ECO on release 1.0's final database
 
 ECO_START := $(FLOW_BUILD)/final/kilgore_rfo.odb
-ECO_THREADS ?= $(FLOW_THREADS)
+# Pinned: the detailed router's result depends on its thread count, and the
+# ECO runs of the records were made at eight
+ECO_THREADS ?= 8
 ECO_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_STAGE = CONSTRAINTS_DIR=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME) ECO_START=$(ECO_START) \
 	ECO_PATCH_NETLIST=$(ECO_BUILD)/patch/patch.v ECO_PLACE_DIR=$(ECO_BUILD)/place ECO_ROUTE_DIR=$(ECO_BUILD)/route ECO_DIR=$(@D) \
