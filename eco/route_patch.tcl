@@ -3,7 +3,20 @@
 set ::clock_tree_built 1
 set place_dir $::env(ECO_PLACE_DIR)
 set eco_dir $::env(ECO_DIR)
+# The first round starts from the placed database and routes the changed
+# nets and the start nets that cross the new cells; a later round starts
+# from the previous round's routed database and routes again the nets that
+# the router's checker listed there (eco/route_rounds.sh)
 set flow_input $place_dir/placed.odb
+set changed_file $place_dir/changed_nets.txt
+set hold_file $place_dir/hold.tcl
+set release_file ""
+if {[info exists ::env(ECO_ROUTE_INPUT)]} {
+  set flow_input $::env(ECO_ROUTE_INPUT)
+  set changed_file $::env(ECO_ROUTE_CHANGED)
+  set hold_file $::env(ECO_ROUTE_HOLD)
+  set release_file $::env(ECO_ROUTE_RELEASE)
+}
 source flow/load.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -16,7 +29,7 @@ proc say {line} {
 
 # Read the nets that the patch changed
 set changed {}
-set file [open $place_dir/changed_nets.txt]
+set file [open $changed_file]
 foreach name [split [string trim [read $file]] \n] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -66,7 +79,7 @@ proc e {} {
   global shapes hold_name hold_shapes
   dict set shapes $hold_name $hold_shapes
 }
-source $place_dir/hold.tcl
+source $hold_file
 
 # Zones around the new cells
 set halo 0
@@ -91,26 +104,46 @@ proc in_zone {x1 y1 x2 y2} {
   return 0
 }
 set released {}
-dict for {name net_shapes} $shapes {
-  foreach shape $net_shapes {
-    lassign $shape kind layer x1 y1 x2 y2
-    if {$kind eq "r" && $layer in {M1 M2} && [in_zone $x1 $y1 $x2 $y2]} {
-      lappend released $name
-      break
+if {$release_file eq ""} {
+  dict for {name net_shapes} $shapes {
+    foreach shape $net_shapes {
+      lassign $shape kind layer x1 y1 x2 y2
+      if {$kind eq "r" && $layer in {M1 M2} && [in_zone $x1 $y1 $x2 $y2]} {
+        lappend released $name
+        break
+      }
     }
   }
+  say "[llength $released] start nets cross the new cells and are routed again"
+} else {
+  set file [open $release_file]
+  foreach name [split [string trim [read $file]] \n] {
+    if {![dict exists $shapes $name]} {
+      utl::error FLW 1138 "the net $name that the checker listed has no held wires"
+    }
+    lappend released $name
+  }
+  close $file
+  if {![llength $released]} {
+    utl::error FLW 1139 "$release_file lists no net to route again"
+  }
+  say "[llength $released] nets of the checker's markers are routed again"
 }
-say "[llength $released] start nets cross the new cells and are routed again"
 
 # Guides over a released net's old wires, snapped to the global route's cells
 set grid_x [lindex [[$block getGCellGrid] getGridX] 1]
 set grid_y [lindex [[$block getGCellGrid] getGridY] 1]
+# A later round widens each guide by ECO_GUIDE_MARGIN cells on every side,
+# since both nets of a marker then share the room of their old wires
+set guide_margin 0
+if {[info exists ::env(ECO_GUIDE_MARGIN)]} { set guide_margin $::env(ECO_GUIDE_MARGIN) }
+set die_box [$block getDieArea]
 proc snap_guide {net layer x1 y1 x2 y2} {
-  global grid_x grid_y tech
-  set gx1 [expr {($x1 / $grid_x) * $grid_x}]
-  set gy1 [expr {($y1 / $grid_y) * $grid_y}]
-  set gx2 [expr {(($x2 + $grid_x - 1) / $grid_x) * $grid_x}]
-  set gy2 [expr {(($y2 + $grid_y - 1) / $grid_y) * $grid_y}]
+  global grid_x grid_y tech guide_margin die_box
+  set gx1 [expr {max([$die_box xMin], ($x1 / $grid_x - $guide_margin) * $grid_x)}]
+  set gy1 [expr {max([$die_box yMin], ($y1 / $grid_y - $guide_margin) * $grid_y)}]
+  set gx2 [expr {min([$die_box xMax], (($x2 + $grid_x - 1) / $grid_x + $guide_margin) * $grid_x)}]
+  set gy2 [expr {min([$die_box yMax], (($y2 + $grid_y - 1) / $grid_y + $guide_margin) * $grid_y)}]
   if {$layer eq "M1"} { set layer M2 }
   set guide_layer [$tech findLayer $layer]
   odb::dbGuide_create $net $guide_layer $guide_layer [odb::new_Rect $gx1 $gy1 $gx2 $gy2] 0
@@ -195,11 +228,15 @@ if {$regular} {
 }
 
 # Route the guided nets alone
-detailed_route -output_drc $eco_dir/route_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1
+# A round that ends with markers leaves them to the next: the router's
+# checker lists both nets of each (eco/check_route.tcl), and the next round
+# routes them again. Passes beyond 20 only moved the same few markers in
+# run eco_r11.
+detailed_route -output_drc $eco_dir/route_drc.rpt -drc_report_iter_step 1 -or_seed 1 -verbose 1 -droute_end_iter 20
 set markers [llength [regexp -all -inline -line {^violation type} [read [open $eco_dir/route_drc.rpt]]]]
 say "detailed routing ended with $markers markers in [expr {[clock seconds] - $started}] s"
 if {$markers} {
-  utl::error FLW 1125 "$markers routing markers are left"
+  say "$markers markers are left to the checker and the next round"
 }
 foreach net $rerouted {
   if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {

@@ -173,8 +173,10 @@ What is open
   and DRC checks find. Holding the start nets as ordinary wires (eco_r04)
   costs 20 minutes a pass and lets the router rip them. A repair pass on
   the copied result, or held wiring drawn wider at its corners, is the
-  next thing to try.
-* The rtl check pairs the ECO's netlist, which keeps release 1.0's
+  next thing to try. Run eco_r11 (runs/eco_r11_route_rounds.rst) then tried
+  five ways of routing the markers' nets again in further rounds; none
+  converged.
+* (Run eco_r11: the rtl check passed alone on eco_r10's database.) The rtl check pairs the ECO's netlist, which keeps release 1.0's
   synthesis outside the patch, with the resynthesised RTL's register
   names, and leaves registers of u_issue and u_filter unpaired, whose
   synthesis changed although their RTL did not (73,435 cells against

@@ -44,3 +44,10 @@ eco_r07_held_pins_cut,c6bab37 + eco/rtl.patch,ECO route (held nets' pins cut in 
 eco_r08_def_copy,c6bab37 + eco/rtl.patch,ECO routed database (wires copied through the router's DEF),,,,,0,,,,,427 wires rebuilt in the kept copy of the placed database with matching lengths; 13.9 min
 eco_r09_make_eco_signoff,c6bab37 + eco/rtl.patch,final (make eco_signoff on signoff_r06's build),0.8,,-8.2,0,89,43002,10387,80019,18.17,make eco_signoff at 7a71e5d on 8 threads; placed and routed databases byte-identical to eco_r07 and eco_r08; SIGNOFF FAIL 24 passed; failed: slack (hold -8.2 ps at u_resolve/rs_expiry D at FF) routing (89 corner spacing between rerouted and held wires) drc (22 corner-to-corner) rtl (464 registers unpaired or differing outside the patch) rebuilt (no release 1.1 views committed) goals (nets_rerouted 424 over 300) record (no row); equiv lvs gatesim 24/24 mutants frozen pass; own checks pass
 eco_r10_hold_clock,c6bab37 + eco/rtl.patch,ECO final (new flops clocked from their launching flop's leaf; hold repair on new inputs),0.3,,0.6,0,85,,,,,4 hold buffers on scan links; 184 changed and 249 released nets; passes 1031 271 209 2 0 in 14.4 min; signoff --only slack routing frozen goals equiv: slack 54 of 54 equiv and frozen pass; routing 85 corner spacing (M2 7 M3 77 M4 1) between rerouted and held wires; nets_rerouted 429
+eco_r10_rtl,c6bab37 + eco/rtl.patch,rtl check on eco_r10's final database,,,,,,,,,,signoff run signoff/kilgore_rfo_eco.toml --only rtl: PASS 7 of 7 in 754 s; 8382 of 8421 registers proved; 0 differences in 64 random runs of 20000 cycles
+eco_r11a_both_sides,c6bab37 + eco/rtl.patch,ECO route round 2 (both nets of each checker marker routed again),,,,,4,,,,,154 nets within guides over their round-1 wires; passes 637 184 137 ... 4 for 64 passes in 1688 s; stuck at 4 markers between two new nets on one new AO21x1's A2 and B pins
+eco_r11b_wider_guides,c6bab37 + eco/rtl.patch,ECO route round 2 with guides two cells wider,,,,,4,,,,,154 nets; passes 1064 250 176 64 8 4 4 1 ... 4; the same 4 markers; stopped by hand
+eco_r11c_cell_neighbours,c6bab37 + eco/rtl.patch,ECO route round 2 with the round-1 nets that share a cell,,,,,125,,,,,384 nets; clean in the router in 6 passes (692 s); the router's checker then found 125 markers on those nets (88 after round 1)
+eco_r11d_via_metal,c6bab37 + eco/rtl.patch,ECO route round 1 with held vias' metal as plain special wiring,,,,,162,,,,,433 nets; 20 passes in 924 s with 1 marker left; checker: 162 markers on rerouted nets (M2 56 M3 101 M5 4 one short)
+eco_r11e_held_side,c6bab37 + eco/rtl.patch,ECO route rounds routing again the held net of each marker,,,,,52,,,,,round 1 byte-identical to eco_r10 (684 s; checker 88 markers); round 2 88 nets (716 s; checker 52 markers mostly at the same pairs); stopped by hand in round 3
+signoff_r07_clean_checkout_stopped,c6bab37,make signoff in a fresh clone of a2ebfdf (stopped),,,,,,,,,,12 threads; synthesis 412 s placement 1576 s clock tree 1622 s global route 1197 s; stopped by hand in the detailed route since its router (35 GB peak) and the ECO checker (39 GB) did not fit together in 47 GB
