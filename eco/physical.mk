@@ -47,13 +47,14 @@ $(ECO_BUILD)/place/hold.tcl: $(ECO_BUILD)/place/placed.odb eco/hold_wires.py
 		$(@D)/changed_nets.txt $@.new; \
 	mv $@.new $@
 
-# Route of the changed nets alone, then the router's checker on the result.
-# More rounds route the held net of each marker again (run eco_r11: 88
-# markers after round 1, 52 after round 2, at the same pairs); one round
-# gives release 1.1's database of run eco_r10.
+# Route of the changed nets alone, then the router's checker on the result,
+# and line-end patches on the rerouted wires of its corner spacing markers,
+# which the router does not check against held wiring (run eco_r11). More
+# rounds route the held net of each marker again instead (run eco_r11: 88
+# markers after round 1, 52 after round 2, at the same pairs).
 ECO_ROUTE_ROUNDS ?= 1
 $(ECO_BUILD)/route/inputs.sha: $(ECO_BUILD)/place/inputs.sha flow_force
-	$(call input_hash,$(ECO_BUILD)/place/inputs.sha eco/hold_wires.py eco/copy_wires.py eco/route_patch.tcl eco/check_route.tcl eco/route_rounds.sh,eco $(ECO_ROUTE_ROUNDS))
+	$(call input_hash,$(ECO_BUILD)/place/inputs.sha eco/hold_wires.py eco/copy_wires.py eco/route_patch.tcl eco/wire_encoder.tcl eco/check_route.tcl eco/mend_corners.py eco/mend_corners.tcl eco/route_rounds.sh,eco $(ECO_ROUTE_ROUNDS))
 
 $(ECO_BUILD)/route/routed.odb: $(ECO_BUILD)/route/inputs.sha $(ECO_BUILD)/place/hold.tcl
 	$(FLOW_RUN) rm -rf $@ $(@D)/round*; CONSTRAINTS_DIR=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME) \

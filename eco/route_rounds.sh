@@ -7,7 +7,9 @@
 # as fixed wiring. eco/check_route.tcl then runs the router's checker on the
 # round's database, where all wires are regular again; each later round holds
 # every wire of the previous round's database and routes again the held net
-# of each marker that touched a net of the round before.
+# of each marker that touched a net of the round before. Corner spacing
+# markers that are left then get line-end patches on the rerouted wire
+# (eco/mend_corners.py), up to three times, each followed by the checker.
 #
 # Usage: route_rounds.sh TECH_LEF PLACE_DIR ROUTE_DIR ROUNDS THREADS
 # Writes ROUTE_DIR/routed.odb, rerouted_nets.txt (every net routed in any
@@ -24,13 +26,13 @@ mkdir -p "$out"
 
 check() {
     dir=$1
-    cat "$dir/rerouted_nets.txt" >> "$out/all_rerouted.txt"
+    case $dir in *round*) cat "$dir/rerouted_nets.txt" >> "$out/all_rerouted.txt" ;; esac
     ECO_CHECK_DB=$dir/routed.odb ECO_CHECK_REROUTED=$dir/rerouted_nets.txt ECO_CHECK_DIR=$dir/check \
         openroad -no_init -threads "$threads" -exit eco/check_route.tcl > "$dir/check.log" 2>&1 \
         || { tail -20 "$dir/check.log"; echo "route_rounds: FAIL the checker stopped in $dir"; exit 1; }
     grep '^eco check:' "$dir/check.log"
     [ -f "$dir/check/release.txt" ] || { echo "route_rounds: FAIL no release list in $dir/check"; exit 1; }
-    echo "round $round: $(wc -l < "$dir/rerouted_nets.txt") nets routed, $(wc -l < "$dir/check/markers.txt") markers on them, $(wc -l < "$dir/check/release.txt") nets to route again" >> "$out/rounds.txt"
+    echo "$(basename "$dir"): $(wc -l < "$dir/rerouted_nets.txt") nets routed, $(wc -l < "$dir/check/markers.txt") markers on them, $(wc -l < "$dir/check/release.txt") nets to route again" >> "$out/rounds.txt"
 }
 
 round=1
@@ -43,7 +45,6 @@ check "$dir"
 
 while [ -s "$dir/check/release.txt" ]; do
     if [ "$round" -ge "$rounds" ]; then
-        left=$(wc -l < "$dir/check/markers.txt")
         break
     fi
     prev=$dir
@@ -63,9 +64,34 @@ while [ -s "$dir/check/release.txt" ]; do
     check "$dir"
 done
 
+# Corner spacing markers left on rerouted wires get line-end patches
+# (eco/mend_corners.py), and the checker runs again, up to three times
+sort -u "$out/all_rerouted.txt" > "$out/rerouted_nets.txt"
+mend=0
+while [ -s "$dir/check/markers.txt" ] && [ "$mend" -lt 3 ]; do
+    mend=$((mend + 1))
+    prev=$dir
+    dir=$out/mend$mend
+    mkdir -p "$dir"
+    printf 'read_db %s\nwrite_def %s\n' "$prev/routed.odb" "$dir/start.def" > "$dir/write_def.tcl"
+    openroad -no_init -threads 2 -exit "$dir/write_def.tcl" > "$dir/write_def.log" 2>&1 \
+        || { tail -5 "$dir/write_def.log"; echo "route_rounds: FAIL no DEF of $prev/routed.odb"; exit 1; }
+    python3 eco/mend_corners.py "$lef" "$dir/start.def" "$prev/check/markers.txt" "$out/rerouted_nets.txt" \
+        "$dir/patched.def" "$dir/patched_nets.txt"
+    [ -s "$dir/patched_nets.txt" ] || { dir=$prev; break; }
+    python3 eco/copy_wires.py "$dir/patched.def" "$dir/patched_nets.txt" "$dir/copy_wires.tcl"
+    ECO_MEND_DB=$prev/routed.odb ECO_MEND_STEPS=$dir/copy_wires.tcl ECO_MEND_NETS=$dir/patched_nets.txt \
+        ECO_MEND_OUT=$dir/routed.odb openroad -no_init -threads 2 -exit eco/mend_corners.tcl > "$dir/mend.log" 2>&1 \
+        || { tail -20 "$dir/mend.log"; echo "route_rounds: FAIL the patches of $dir were not built"; exit 1; }
+    grep '^eco mend:' "$dir/mend.log"
+    cp "$out/rerouted_nets.txt" "$dir/rerouted_nets.txt"
+    check "$dir"
+done
+left=
+[ -s "$dir/check/markers.txt" ] && left=$(wc -l < "$dir/check/markers.txt")
+
 cp "$dir/routed.odb" "$out/routed.odb"
 cp "$dir/check/markers.txt" "$out/markers.txt"
-sort -u "$out/all_rerouted.txt" > "$out/rerouted_nets.txt"
 if [ -n "$left" ]; then
     # The database is kept so that sign-off can judge it: its routing and
     # drc checks fail on these markers
