@@ -87,6 +87,10 @@ read -52.9 ps before that repair), which changes start cells' sizes.
 What the scripts keep
 ---------------------
 
+(Run eco_r12, runs/eco_r12_line_end_patches.rst, then mended the 88
+markers with line-end patches; this section gives the state at commit
+42bd373.)
+
 eco/route_rounds.sh runs the route as rounds: round 1 is eco_r10's route,
 then eco/check_route.tcl runs the router's checker on the result and
 writes the markers on rerouted wires to build/eco/route/markers.txt. With
@@ -114,7 +118,8 @@ What is open
 
 * The 85 to 88 corner spacing violations between rerouted wires and held
   wiring: the detailed router does not check them, and no round scheme
-  tried here mends them.
+  tried here mends them (run eco_r12 then mended them with line-end
+  patches).
 * The ECO's views, its row in runs/signoff.csv, a clean-checkout ``make
   signoff`` of both configurations and the release run of 1.1 wait for a
   routing that passes.

@@ -51,3 +51,4 @@ eco_r11c_cell_neighbours,c6bab37 + eco/rtl.patch,ECO route round 2 with the roun
 eco_r11d_via_metal,c6bab37 + eco/rtl.patch,ECO route round 1 with held vias' metal as plain special wiring,,,,,162,,,,,433 nets; 20 passes in 924 s with 1 marker left; checker: 162 markers on rerouted nets (M2 56 M3 101 M5 4 one short)
 eco_r11e_held_side,c6bab37 + eco/rtl.patch,ECO route rounds routing again the held net of each marker,,,,,52,,,,,round 1 byte-identical to eco_r10 (684 s; checker 88 markers); round 2 88 nets (716 s; checker 52 markers mostly at the same pairs); stopped by hand in round 3
 signoff_r07_clean_checkout_stopped,c6bab37,make signoff in a fresh clone of a2ebfdf (stopped),,,,,,,,,,12 threads; synthesis 412 s placement 1576 s clock tree 1622 s global route 1197 s; stopped by hand in the detailed route since its router (35 GB peak) and the ECO checker (39 GB) did not fit together in 47 GB
+eco_r12_line_end_patches,c6bab37 + eco/rtl.patch,ECO final (round 1 then line-end patches on the checker's corner spacing markers),0.3,,0.6,0,0,,,,,make eco_gds at aeb4116 on 8 ECO threads; 433 nets rerouted; checker markers on rerouted wires 88 then 1 then 0 (89 patches on 69 nets); signoff --only routing drc frozen goals slack equiv lvs electrical: 7 passed; routing 0 markers drc 0; goals not judged (locked bench figures not measured in a partial run); cells_moved 0 cells_resized 0 nets_rerouted 429 cells_added 126
