@@ -65,3 +65,12 @@ power, IR, crossings and the rest with the views) has not run on this
 database, nor the release run, nor a clean-checkout ``make signoff`` of both
 configurations. The setup margin stays thin (+0.3 ps, a start path in
 u_filter).
+
+Views
+-----
+
+``make eco_views`` then wrote the hand-off views of this database in 1,945
+s; the views check passed at both corners. ``make views_commit`` with the
+ECO's view settings copied the small ones to eco/views (a draft: release
+1.1 is not signed off), and ``signoff run signoff/kilgore_rfo_eco.toml
+--only rebuilt`` passed 5 of 5 against them.
