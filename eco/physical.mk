@@ -9,7 +9,7 @@ ECO_STAGE = CONSTRAINTS_DIR=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME) ECO_STA
 	ECO_PATCH_NETLIST=$(ECO_BUILD)/patch/patch.v ECO_PLACE_DIR=$(ECO_BUILD)/place ECO_ROUTE_DIR=$(ECO_BUILD)/route ECO_DIR=$(@D) \
 	openroad -no_init -threads $(ECO_THREADS) -exit
 
-.PHONY: eco eco_patch_logic eco_place eco_route eco_final eco_gds eco_scan eco_views eco_checks eco_signoff \
+.PHONY: eco eco_patch_logic eco_place eco_route eco_final eco_gds eco_scan eco_views eco_margins eco_checks eco_signoff \
 	eco_scan_shift eco_four_state eco_check_targets
 
 # Patch logic mapped on the slow LVT libraries, unpacked into the build
@@ -99,6 +99,11 @@ ECO_VIEWS = VIEWS_ODB=$(ECO_BUILD)/final/kilgore_rfo.odb VIEWS_DIR=$(ECO_BUILD)/
 
 eco_views: eco
 	$(MAKE) --no-print-directory $(ECO_VIEWS) views
+
+# Timing margins (BIST paths, collar multiplexers, ports, clock) on the
+# ECO's database, as make margins takes them on release 1.0's
+eco_margins: eco
+	$(MAKE) --no-print-directory $(ECO_VIEWS) margins
 
 # The project's own checks on the ECO's database
 ECO_CHECKS := build/checks/eco

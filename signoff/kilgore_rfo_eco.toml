@@ -102,6 +102,18 @@ max = 0
 figure = "nets_rerouted"
 max = 500
 
+# The cells that the change needs: the 122 cells of the patch logic (the
+# EXPIRIES counter, its clear and read multiplexer, and the new ID) and the
+# hold buffers that the ECO's repair puts on the changed nets (4 in run
+# eco_r12); no start cell is removed
+[[goal]]
+figure = "cells_added"
+max = 126
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 # Committed hand-off views of release 1.1, held to the ones that make eco_views builds
 [[rebuilt]]
 committed = "eco/views/*.lef"
