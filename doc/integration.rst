@@ -449,3 +449,28 @@ Run views_r01 wrote the late and early models of both corners again from release
    * - earliest clock-to-output before the latest, at most
      - 31.5 ps at ``ahb_hrdata[9]``
      - 12.1 ps at ``scan_out[1]``
+
+Release 1.1
+===========
+
+Release 1.1 adds the ``EXPIRIES`` register at offset 0x3C, and ``ID`` reads 0x52464F02 (see "kilgore_rfo interface", its register table, and "kilgore_rfo specification"). It is a functional ECO on release 1.0's final database: the pins, the outline, the macros and every start cell keep their places and sizes, and 122 patch cells and 4 hold buffers are added and wired with the nets that they change. What differs for integration is listed here; everything else in these notes holds for release 1.1 as for release 1.0.
+
+Views
+-----
+
+``make eco_views`` builds release 1.1's views from the ECO's final database into ``build/eco/views``, with the same writers and checks as ``make views``, and its small views are committed in eco/views. The abstract, the pin table and the macro table equal release 1.0's except for the database named in their first line, so the footprint, the pins and the blockages do not change. The timing models and the SDC of each mode are written again: the SDC's port delays count from another register's clock pin nearest the mean arrival (304.7 ps at the slow corner, 0.3 ps later than in release 1.0), and the models' arcs follow the changes below. The views check passed at both corners on the ECO's database: clock to output within 0.2 ps of the database in the late and early models, and every input arc within 0.05 ps (run eco_r12's views).
+
+Clock and ports
+---------------
+
+``make eco_margins`` takes the figures of the clock, port timing and BIST timing margin tables above on the ECO's database (run margins_r02). The 18 new flops bring the registers to 8,219, and the clock arrivals move by at most 0.3 ps. The AHB inputs need more setup at the pins: 243.7 ps at the slow corner and 111.9 ps at the fast corner, against 160.6 and 71.1 ps in release 1.0, because the ECO's selection of ``EXPIRIES`` into read data bits 15:0 adds two cells (an AND2 and an AO21, 57.8 ps at the slow corner) after release 1.0's read multiplexer on the path from ``ahb_htrans[1]`` to the read data register. The constraints' budget of 560 ps still holds, with the ECO's timing met in every mode and corner. Hold at the AHB pins is 214.6 ps (slow) and 142.4 ps (fast), and the AHB outputs' latest clock to output 499.5 ps (slow) and 285.4 ps (fast, 2.9 ps later than in release 1.0). Every figure of the other interfaces moves by at most 0.7 ps.
+
+BIST timing margins
+-------------------
+
+Every BIST and collar path figure moves by at most 3 ps. The functional paths to the macro inputs meet setup by 14.7 ps at the slow corner (15.2 ps in release 1.0), and the replacement macro's write enable in set half 1 meets hold by 0.6 ps at the fast corner in BIST mode (0.3 ps). The macros, their collars and the controller are not changed, so BIST still takes 23,556 cycles.
+
+Scan
+----
+
+The 18 new flops are scan flops stitched into chain 5, whose scan-in is nearest them, which now holds 1,043 flops (1,025 in release 1.0) and passes the shifted bit inverted, as before. The other chains are unchanged, so the chains are within 1.8% of each other. ``eco/views/kilgore_rfo_scan_chains.tsv`` gives the lengths and polarities, and ``build/eco/views/kilgore_rfo_scan_order.txt`` the order.

@@ -52,3 +52,4 @@ eco_r11d_via_metal,c6bab37 + eco/rtl.patch,ECO route round 1 with held vias' met
 eco_r11e_held_side,c6bab37 + eco/rtl.patch,ECO route rounds routing again the held net of each marker,,,,,52,,,,,round 1 byte-identical to eco_r10 (684 s; checker 88 markers); round 2 88 nets (716 s; checker 52 markers mostly at the same pairs); stopped by hand in round 3
 signoff_r07_clean_checkout_stopped,c6bab37,make signoff in a fresh clone of a2ebfdf (stopped),,,,,,,,,,12 threads; synthesis 412 s placement 1576 s clock tree 1622 s global route 1197 s; stopped by hand in the detailed route since its router (35 GB peak) and the ECO checker (39 GB) did not fit together in 47 GB
 eco_r12_line_end_patches,c6bab37 + eco/rtl.patch,ECO final (round 1 then line-end patches on the checker's corner spacing markers),0.3,,0.6,0,0,,,,,make eco_gds at aeb4116 on 8 ECO threads; 433 nets rerouted; checker markers on rerouted wires 88 then 1 then 0 (89 patches on 69 nets); signoff --only routing drc frozen goals slack equiv lvs electrical: 7 passed; routing 0 markers drc 0; goals not judged (locked bench figures not measured in a partial run); cells_moved 0 cells_resized 0 nets_rerouted 429 cells_added 126
+margins_r02_release_1_1,c6bab37 + eco/rtl.patch,timing margins (make eco_margins on eco_r12's ECO database),,,,,,,,,,make eco_margins at 84e26f0 in the checkout of eco_r12 on 2 threads (about 12 min); 8219 flops; AHB setup at the pins 243.7 ps SS and 111.9 ps FF (160.6 and 71.1 in release 1.0) through two ECO cells after the read multiplexer (probe report_checks from ahb_htrans[1]: slack 172.9 ps against 256.7); every other figure within 3 ps of margins_r01; worst func logic to macros setup 14.7 ps SS; worst BIST hold 0.6 ps FF
