@@ -458,7 +458,7 @@ Release 1.1 adds the ``EXPIRIES`` register at offset 0x3C, and ``ID`` reads 0x52
 Views
 -----
 
-``make eco_views`` builds release 1.1's views from the ECO's final database into ``build/eco/views``, with the same writers and checks as ``make views``, and its small views are committed in eco/views. The abstract, the pin table and the macro table equal release 1.0's except for the database named in their first line, so the footprint, the pins and the blockages do not change. The timing models and the SDC of each mode are written again: the SDC's port delays count from another register's clock pin nearest the mean arrival (304.7 ps at the slow corner, 0.3 ps later than in release 1.0), and the models' arcs follow the changes below. The views check passed at both corners on the ECO's database: clock to output within 0.2 ps of the database in the late and early models, and every input arc within 0.05 ps (run eco_r12's views).
+``make eco_views`` builds release 1.1's views from the ECO's final database into ``build/eco/views``, with the same writers and checks as ``make views``, and its small views are committed in eco/views. The abstract, the pin table and the macro table equal release 1.0's except for the database named in their first line, so the footprint, the pins and the blockages do not change. The timing models and the SDC of each mode are written again: the SDC's port delays count from another register's clock pin nearest the mean arrival (304.7 ps at the slow corner, 0.3 ps later than in release 1.0), and the models' arcs follow the changes below. The views check passed at both corners on the ECO's database, with the same reports in runs eco_r12 and signoff_r08: clock to output within 0.2 ps of the database in the late and early models, and every input arc within 0.05 ps. The large views' checksums are in eco/views/README.rst.
 
 Clock and ports
 ---------------
@@ -474,3 +474,10 @@ Scan
 ----
 
 The 18 new flops are scan flops stitched into chain 5, whose scan-in is nearest them, which now holds 1,043 flops (1,025 in release 1.0) and passes the shifted bit inverted, as before. The other chains are unchanged, so the chains are within 1.8% of each other. ``eco/views/kilgore_rfo_scan_chains.tsv`` gives the lengths and polarities, and ``build/eco/views/kilgore_rfo_scan_order.txt`` the order.
+
+Power, IR drop and sign-off
+---------------------------
+
+On the ECO's final database (run signoff_r08) the block draws 101.9 mW on the bench's functional workload at TT (release 1.0: 101.8 mW), with the same split to 0.1 mW, and the static IR drop is unchanged: 15.9 mV (2.28%) on ``VSS`` at the tracker payload macro and 13 mV (1.86%) on ``VDD`` at the hint queue macro.
+
+Release 1.1 is judged by ``signoff run signoff/kilgore_rfo_eco.toml``, which ``make signoff`` runs after release 1.0's, with the own checks on the ECO's database. In run signoff_r08, a clean checkout, both releases gave ``SIGNOFF PASS`` (29 and 30 checks passed) and every own check passed on both databases; the release run on the ECO's configuration is run release_r02. Setup is met by 0.3 ps at SS and hold by 0.6 ps at FF in BIST mode (3.1 ps in functional mode), and no pin is over the slew limit. "kilgore_rfo release notes" gives the ECO's figures and what stayed frozen.
