@@ -2,6 +2,116 @@
 kilgore_rfo release notes
 ==========================
 
+Release 1.1
+===========
+
+Release 1.1 adds one register, ``EXPIRIES``, as a functional ECO on release 1.0's final database. Its design, scripts and views are those of commit bc7b2a5: a fresh clone of 478789c, pulled to bc7b2a5 before any stage that the pull could touch, built and signed off both releases (run signoff_r08). The commit that adds these notes changes only documents, run records, runs/signoff.csv and the views' README. No tag exists in the repository, so each release is named by its commit.
+
+The change
+----------
+
+* ``EXPIRIES`` at offset 0x3C, RW, cleared by any write: ``[15:0]`` counts the grants released by their timer, that is each expiry that finds its entry still granted and sends the release. An expiry that finds the entry claimed, releasing or closing does nothing and is not counted. The counter saturates at 0xFFFF, and a write that clears it wins over an expiry in the same cycle, as for the other counters. ``RELEASES`` still counts every release sent, whatever its cause.
+* ``ID`` reads 0x52464F02 (0x52464F01 in release 1.0).
+* "kilgore_rfo interface" (its register table) and "kilgore_rfo specification" mark both as from release 1.1, and the bench's reference model counts the releases that its own timer expiries send.
+* The RTL and bench changes are patches, eco/rtl.patch and eco/tb.patch, that make applies to copies of rtl/ and tb/ in build/eco; rtl/ and tb/ stay release 1.0's. The patched bench adds the expiry cases (an unclaimed grant that expires, a grant released by a competing read, the claim against expiry race in both orders, a clear in the cycle of an expiry, saturation at 0xFFFF, reset, and the new ID), which fail on release 1.0's RTL. Its twelve runs pass on the patched RTL, in CI too.
+
+The ECO
+-------
+
+Every stage is a script in eco/ on release 1.0's final database, which make rebuilds byte for byte from the frozen RTL and scripts (SHA-256 ``4f29afd0...`` in runs signoff_r06 and signoff_r08):
+
+* Patch logic: eco/patch_logic.v, the counter, its clear and read selection and the new ID written as gates over nets of release 1.0's netlist, mapped by yosys on the slow LVT libraries: 122 cells, 18 of them scan flops (SDFH).
+* Placement: the 122 cells placed among the locked start cells; no start cell moved or changed size. The 18 flops are stitched into chain 5, whose flops are nearest, which then holds 1,043 flops against 1,025 and 1,026 in the others (1.8% apart).
+* Timing: hold repaired at the new flops' inputs on the placement estimate at the fast corner, with the flow's 20 ps margin, by 4 buffers on the new cells' own input pins, so that no start path is slowed. The ECO has no setup or slew repair step; sign-off's slack and electrical checks pass without one.
+* Route: the 184 nets whose pins the patch changed, and the 249 start nets whose M1 or M2 wires crossed the new cells, lose their wires and are routed again; every other wire is held as it was. The detailed router does not check corner spacing against the held wiring, so the route stage then runs the router's own checker over the rerouted nets and extends each rerouted line end that it finds corner to corner with a held one, by a patch of the wire's own width (eco/mend_corners.py): 88 markers on rerouted wires after the route, 1 after the first mend, none after the second, with 89 patches on 69 nets. Route stage 1,477 s on 8 threads in run signoff_r08, where the whole design's detailed route took 3,878 s on 12 threads in the same run.
+* Fill, the final database, the GDS, the scan chain tables and the views, as release 1.0's.
+
+What stayed frozen
+------------------
+
+The ECO's sign-off configuration (signoff/kilgore_rfo_eco.toml) holds the ECO's database to release 1.0's: the pins, their order, the outline and the placement of every start cell (check ``frozen``, 4 of 4), with goals on the ECO's own figures. In run signoff_r08: cells moved 0 and resized 0 (bounds 0), cells added 126 (bound 126: the 122 patch cells and the hold buffers), cells removed 0 (bound 0), nets rerouted 429 (bound 500; a route of the whole design reroutes some 84,000). The sign-off command counts 429 rerouted nets where the route stage lists 433 routed; the difference was not traced. Release 1.0's RTL and scripts are untouched, so ``make`` still rebuilds release 1.0's final database byte for byte at 12 threads, as run signoff_r08 did.
+
+Verdicts
+--------
+
+* Run signoff_r08, ``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12 SIGNOFF_JOBS=8`` in a fresh clone with an empty build folder and a reference copy of the locked limits beside it: ``SIGNOFF PASS`` for release 1.0 (29 checks passed; not applicable: frozen, antenna, levels, faults and record) on a final database byte for byte release 1.0's, and ``SIGNOFF PASS`` for release 1.1 (30 checks passed; not applicable: antenna, levels, faults and record). The own checks (scan shift, four-state, every target) passed on both databases. The ECO's place-and-route and its views were started by hand in the same clone beside ``make signoff``, which then found them up to date; the run record says how, and gives the stage times (about 6 hours in all).
+* Run release_r02, ``signoff run signoff/kilgore_rfo_eco.toml --release`` on the same build: ``SIGNOFF PASS``, 31 checks passed (the lock, the goals, the frozen check and the 16 recorded figures among them); not applicable: antenna, levels and faults. Its record in runs/ gives its lines, and the mutant that it counted as a survivor in place of run signoff_r08's.
+* Nothing is on the pending list, no check is waived, and no own check was skipped.
+
+Figures
+-------
+
+Every figure is from run signoff_r08's sign-off of the ECO's database, beside release 1.0's from the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup slack at SS
+     - +3.5 ps
+     - +0.3 ps (functional and BIST modes; a start path in the filter)
+   * - hold slack
+     - +0.3 ps (BIST, FF)
+     - +0.6 ps (BIST, FF), +3.1 ps in functional mode at FF
+   * - cells after synthesis
+     - 73,222
+     - 73,435 (the patched RTL, for the equivalence check; the ECO itself keeps release 1.0's netlist)
+   * - placed cells
+     - 79,897
+     - 80,023
+   * - registers
+     - 8,201
+     - 8,219
+   * - wire
+     - 812,908 um
+     - 814,547 um
+   * - power on the functional workload at TT
+     - 101.8 mW
+     - 101.9 mW
+   * - static IR drop
+     - 2.28% on VSS, 1.86% on VDD
+     - 2.28% on VSS, 1.86% on VDD
+   * - utilisation, SLVT share
+     - 53.10%, 18.20%
+     - 53.14%, 18.17%
+   * - scan chains
+     - 1,025 to 1,026 flops, 0.10% apart
+     - 1,025 to 1,043 flops, 1.76% apart
+   * - clock at port registers and macros, from the mean
+     - 25.5 and 17.8 ps at SS, 19.1 and 12.9 ps at FF
+     - 25.6 and 18.3 ps at SS, 19.2 and 13.0 ps at FF
+   * - bench on the RTL, coverage
+     - 12 of 12; 99.86% of lines, 99.07% of branches
+     - 12 of 12 on the patched RTL; 99.86% of lines, 99.08% of branches
+   * - gate-level bench
+     - 24 of 24
+     - 24 of 24
+   * - mutants
+     - 26 of 30, 19 of 20 in control
+     - 26 of 30, 19 of 20 in control (the same survivors as release 1.0's in this run)
+   * - routing, DRC, LVS
+     - clean
+     - clean: no router marker, no DRC violation on the deck's 89 of 442 windows, no LVS short or open
+   * - AHB inputs, setup at the pins
+     - 160.6 ps at SS, 71.1 ps at FF
+     - 243.7 ps at SS, 111.9 ps at FF (run margins_r02)
+
+The large views' checksums are in eco/views/README.rst. The netlists and the scan order were the same in runs eco_r12 and signoff_r08.
+
+Open and listed items
+---------------------
+
+* Timing margins are thinner than release 1.0's: +0.3 ps of setup at SS (+3.5 ps in release 1.0), on a start path in the filter, and +0.6 ps of hold at FF in BIST mode. Both are met. Why that setup path lost 3.2 ps in the ECO was not traced.
+* The route of the changed nets relies on a mend of the project's own (eco/mend_corners.py) for the corner spacing that the detailed router does not check against held wiring. The router's own checker and the sign-off command's routing and DRC checks find the mended database clean. The mend extends only rerouted nets' wires, by its construction, and never a held one.
+* The route stage's checker needs about 39 GB, so it does not fit beside release 1.0's detailed route (35 GB) on a 47 GB machine; run signoff_r07 stopped for that reason.
+* The rtl check failed once in run eco_r09 (464 registers differing, in units that the patch does not touch), on an earlier ECO database; it passed on the databases of runs eco_r10, eco_r12 and signoff_r08. Its cause in run eco_r09 was not traced.
+* The sign-off command's 30 and 20 mutants of the patched RTL are drawn over all modules, and in run signoff_r08 none fell in the new counter or its read selection (one control mutant changed the resolve stage's expiry signal, and was caught). The new logic is tested by the bench's expiry cases, which fail on release 1.0's RTL, and by the equivalence and rtl checks, not by a mutant.
+* The new flops are all on chain 5, which is 18 flops longer than the others (1.76%, within 5%).
+* The AHB inputs need 83 ps more setup at the pins at SS than in release 1.0, through the ECO's read selection; the constraints' budget holds.
+* The limits of release 1.0 (below) hold for release 1.1 as well: the macros' abstract timing and power, DRC on a sample of windows, no LVS deck, no antenna rules, the equivalence resting on random cycles at a few compare points, and the four surviving mutants.
+
 Release 1.0.1
 =============
 
@@ -157,7 +267,7 @@ Nothing is on the pending list, and no check is waived. These are the limits of 
 * Power comes from a simulation without cell delays, so glitch power is left out. The IR check is static, with ideal supplies at the block's 12 straps on M9 per rail; the chip's mesh and bumps come on top.
 * The equivalence of the final netlist with the RTL is a full proof except at 63 of 26,503 compare points (write data bits of a filter macro among them), which rest on 20,000 random cycles; both comparisons hold ``scan_en`` at 0 and leave out the eight scan outputs, which the scan shift simulation covers.
 * Four mutants survive (the issue stage's op field at the expiry code while nothing issues, the hint queue's prefetch words without reset, and the filter's read-stage words and syndrome without their reset values), and one in the control draw (the resolve stage's outcome-valid condition with its test for hints held true). None of them reached a port in any bench run. Whether the equivalence proof of the read-stage words' mutant ends within its time limit varies between runs: in run release_r01 it ended and found that mutant equivalent, and the one drawn in its place (the LLC result queue's reset write with an inverted address bit) survived. The score was 26 of 30 in runs mutants_r05, signoff_r06 and release_r01.
-* The ECO routes the whole design again rather than only the changed nets, since routing only those among the kept wires did not converge on this design (runs eco_r02 and eco_r03). A metal-only ECO could not be built on it. The detailed route and the ECO each take about 75 to 100 minutes on 12 threads.
+* The flow's ECO stage routes the whole design again rather than only the changed nets, since routing only those among the kept wires did not converge on this design (runs eco_r02 and eco_r03). A metal-only ECO could not be built on it. The detailed route and the ECO each take about 75 to 100 minutes on 12 threads.
 * The router's result depends on the thread count; the release's databases are those of 12 threads.
 * The timing models of release 1.0 take each output arc from its latest path; the earliest path can be up to 17.4 ps sooner at SS, which a hold check at the top must keep as margin. The models' input arcs are the writer's own and are not compared with the database. Release 1.0.1 corrects both.
 * In shift mode OpenSTA leaves about 1,100 scan inputs untimed behind the tracker's clock gates; the sign-off command times them.

@@ -55,3 +55,4 @@ eco_r12_line_end_patches,c6bab37 + eco/rtl.patch,ECO final (round 1 then line-en
 margins_r02_release_1_1,c6bab37 + eco/rtl.patch,timing margins (make eco_margins on eco_r12's ECO database),,,,,,,,,,make eco_margins at 84e26f0 in the checkout of eco_r12 on 2 threads (about 12 min); 8219 flops; AHB setup at the pins 243.7 ps SS and 111.9 ps FF (160.6 and 71.1 in release 1.0) through two ECO cells after the read multiplexer (probe report_checks from ahb_htrans[1]: slack 172.9 ps against 256.7); every other figure within 3 ps of margins_r01; worst func logic to macros setup 14.7 ps SS; worst BIST hold 0.6 ps FF
 signoff_r08_clean_checkout,c6bab37,final (make signoff from a clean checkout; release 1.0),3.5,0,0.3,0,0,43002,10371,79897,18.2,make signoff --record in a fresh clone of 478789c (pulled to 84e26f0 and bc7b2a5 before the detailed route; no stage input changed) on 12 threads; final database byte-identical to signoff_r06 (4f29afd0); SIGNOFF PASS 29 passed (lock included); own checks pass; route 3878 s eco 5301 s; whole make signoff 21457 s
 signoff_r08_clean_checkout_eco,c6bab37 + eco/rtl.patch,final (make signoff from a clean checkout; release 1.1 ECO),0.3,0,0.6,0,0,43002,10388,80023,18.17,same make signoff; ECO on 8 threads (make eco eco_synth and make eco_views started by hand in the same clone beside it and found up to date); ECO database byte-identical to eco_r12 (d9c6a18a); route 1477 s with checker markers 88/1/0; SIGNOFF PASS 30 passed (frozen 4/4; goals 11/11: cells_moved 0 cells_resized 0 cells_added 126 cells_removed 0 nets_rerouted 429); own checks pass (chain 5 of 1043 flops; utilisation 53.14%); 101.9 mW; IR 2.28%
+release_r02,c6bab37 + eco/rtl.patch,signoff run --release on signoff_r08's ECO build,0.3,0,0.6,0,0,43002,10388,80023,18.17,signoff run signoff/kilgore_rfo_eco.toml --release -j 8 at bc7b2a5 on the ECO database and views of signoff_r08 in 2719 s; SIGNOFF PASS 31 passed (lock and record included; 16 recorded figures within tolerance); mutants 26 of 30 and 19 of 20

@@ -1,24 +1,29 @@
-=============================================
-kilgore_rfo release 1.1 hand-off views (draft)
-=============================================
+=======================================
+kilgore_rfo release 1.1 hand-off views
+=======================================
 
-The small hand-off views of the release 1.1 ECO's database, in the same
+The small hand-off views of release 1.1, the ECO's database, in the same
 files and formats as views/ of release 1.0 (see its README for each file's
-contents and generator). ``make views_commit`` copied them here, with
+contents and generator). ``make views_commit``, with
 ``VIEWS_ODB=build/eco/final/kilgore_rfo.odb VIEWS_DIR=build/eco/views
-VIEWS_SCAN=build/eco/scan VIEWS_COMMITTED=eco/views``, from the views that
-``make eco_views`` wrote on the ECO's final database of run eco_r12 (sha256
-of the database ``d9c6a18a...``): release 1.0's final database of run
-signoff_r06 with the patch cells placed, 433 nets rerouted and 89 line-end
-patches. The views check passed at both corners on that run. The ECO's
-configuration (signoff/kilgore_rfo_eco.toml) holds the abstract and the
-timing models here to the ones that ``make eco_views`` builds (check
-``rebuilt``).
+VIEWS_SCAN=build/eco/scan VIEWS_COMMITTED=eco/views``, copied them here
+from the views that ``make eco_views`` wrote on the ECO's final database of
+run eco_r12. The clean-checkout build of run signoff_r08 wrote the same
+ECO database (SHA-256 ``d9c6a18add8e32fc08c6739294abfccea7d2ba20739faa62d46fd41b1e7e6a92``:
+release 1.0's final database with the patch cells placed, 433 nets
+rerouted and 89 line-end patches), and every small view that its ``make
+eco_views`` wrote is byte for byte the one here. The views check passed at
+both corners in both runs. The ECO's configuration
+(signoff/kilgore_rfo_eco.toml) holds the abstract and the timing models
+here to the ones that ``make eco_views`` builds (check ``rebuilt``), and
+release 1.1 is signed off on that build (runs signoff_r08 and release_r02).
 
-Release 1.1 is not signed off: the whole ECO sign-off has not run on this
-database, so these views are a draft, not a release. The large views stay
-in the build; their SHA-256 checksums on run eco_r12 were as follows (the
-GDS's changes with the dates of its records):
+The large views stay in the build. ``make eco_views`` writes their SHA-256
+checksums to ``build/eco/views/kilgore_rfo_large.sha256``; on run
+signoff_r08 they were as follows. The GDS and the SPEF carry the date on
+which they were written, so a rebuild changes their checksums but not
+their content; the netlists and the scan order had the same checksums in
+runs eco_r12 and signoff_r08.
 
 .. list-table::
    :header-rows: 1
@@ -26,11 +31,11 @@ GDS's changes with the dates of its records):
    * - File
      - SHA-256
    * - ``kilgore_rfo.gds``
-     - ``9a6f60abb92790e9c856be42e3596153db32f47dc0862e7756bdec5f0363208f``
+     - ``d23e97b08729d6e0c9efb2baa889b9b95676c8321d0fcaf1d78a21a90320538d``
    * - ``kilgore_rfo_slow.spef``
-     - ``b7b7c66bf4c80807beef1219bac1dc25765159d1acf60d55c3bcc19e4e78343c``
+     - ``85af7b1d13b80b12d7fdf29b622a3ba1149ebd9f924e978f5d30b6174792ed0d``
    * - ``kilgore_rfo_fast.spef``
-     - ``1929cd113e171680e589f6fab1a12d2523639b786f457209160cf4cb0478ab07``
+     - ``c23cc9db016bd7f0cc461614aacdc2e8b4dc87e6d775f6c2e398b801e12c2d83``
    * - ``kilgore_rfo.v``
      - ``700daad180f1c9b68895165146111efc9a24c3f6b9098bee8b9f4217297c7812``
    * - ``kilgore_rfo_pg.v``
