@@ -69,3 +69,4 @@ include flow/pictures.mk
 include flow/analysis.mk
 include model/model.mk
 include eco/eco.mk
+include eco/metal/sources.mk
