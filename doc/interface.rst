@@ -246,7 +246,7 @@ The AHB-Lite slave has zero wait states (``ahb_hreadyout`` is always high and ``
    * - 0x00
      - ID
      - RO
-     - 0x52464F02 from release 1.1 (0x52464F01 in release 1.0)
+     - 0x52464F03 from release 1.2.1, 0x52464F02 in releases 1.1 to 1.2, 0x52464F01 in releases 1.0 and 1.0.1
    * - 0x04
      - CTRL
      - RW
@@ -258,7 +258,7 @@ The AHB-Lite slave has zero wait states (``ahb_hreadyout`` is always high and ``
    * - 0x0C
      - STATUS
      - RO
-     - [0] INIT_DONE, [1] BIST_DONE, [2] BIST_FAIL, [3] DIAG_BUSY
+     - [0] INIT_DONE, [1] BIST_DONE, [2] BIST_FAIL, [3] DIAG_BUSY, [4] EXPIRIES_SAT from release 1.2.1: 1 exactly when a read of EXPIRIES in the same transfer would return 0xFFFF
    * - 0x10
      - ECC_CORRECTED
      - RW, write clears

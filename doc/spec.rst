@@ -338,6 +338,8 @@ Any other lookup of the line while the entry is granted (a read, a snoop, anothe
 
 From release 1.1, ``EXPIRIES`` counts the grants that their timer released. An expiry that finds its entry still granted sends the release and is counted, in the same cycle in which ``RELEASES`` counts that release. An expiry that finds the entry claimed, releasing or closing does nothing and is not counted. ``RELEASES`` counts every release sent, whether a lookup or an expiry caused it.
 
+From release 1.2.1, ``STATUS.EXPIRIES_SAT`` shows that ``EXPIRIES`` has saturated, and ``ID`` carries the release's own value. The flag is taken from the counter's next value, which is what a read of ``EXPIRIES`` returns, so it clears in the data phase of a clearing write and sets in the cycle in which the last expiry counts, a cycle before the counter's flops show either change.
+
 A lookup of the line while a hint entry is counting acks cancels the pre-grant. The entry finishes counting and is freed with no grant, and the lookup parks until then. A hint for a line that has an entry is dropped. A lookup that finds an entry in any other phase parks.
 
 An entry is freed only by a claim, a release ack, a grant ack in the closing phase, or the last ack of a cancelled or demand round. A store miss that finds no entry makes its requester the owner at its own C4 write, so a hint that arrives after its own store miss finds its core the owner and is dropped.
