@@ -7,7 +7,8 @@ the expiry that reaches 0xFFFF, back to back in saturation while expiries contin
 in the data phase of a clearing write and after reset. The cycle in which an expiry
 counts is measured first, with a read of EXPIRIES in every cycle around one expiry.
 The clearing write now comes before the reset in the saturation run, since each
-needs a saturated counter and the run can afford only one.
+would need its own saturated counter, and reaching 0xFFFF takes about 310,000 cycles.
+The reset still finds GRANTS and RELEASES saturated.
 
 diff -ruN a/tb/kilgore_rfo_tb.sv b/tb/kilgore_rfo_tb.sv
 --- a/tb/kilgore_rfo_tb.sv
