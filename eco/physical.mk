@@ -39,8 +39,9 @@ $(ECO_BUILD)/place/placed.odb: $(ECO_BUILD)/place/inputs.sha $(ECO_BUILD)/patch/
 
 eco_place: $(ECO_BUILD)/place/placed.odb
 
-# The start wires of every other net, as fixed wiring for the router
-$(ECO_BUILD)/place/hold.tcl: $(ECO_BUILD)/place/placed.odb eco/hold_wires.py
+# The start wires of every other net, as fixed wiring for the router; the
+# route stage's input hash covers eco/hold_wires.py
+$(ECO_BUILD)/place/hold.tcl: $(ECO_BUILD)/place/placed.odb $(ECO_BUILD)/route/inputs.sha
 	set -eo pipefail; printf 'read_db %s\nwrite_def %s\n' $< $(@D)/placed.def > $(@D)/write_def.tcl; \
 	openroad -no_init -threads 2 -exit $(@D)/write_def.tcl > $(@D)/write_def.log 2>&1; \
 	python3 eco/hold_wires.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(@D)/placed.def \

@@ -1,10 +1,12 @@
 # Placement picture by unit
 #
-# Usage: python3 scripts/picture_placement.py --run RUN [--cells TSV] [--mark NAMES] [--png PNG] [--width PIXELS]
+# Usage: python3 scripts/picture_placement.py --run RUN [--cells TSV] [--mark NAMES] [--marked WHAT] [--png PNG]
+#        [--width PIXELS]
 #
 # TSV is written by scripts/picture_data.py cells from a placed or later
-# database. NAMES lists the release 1.1 ECO cells, one a line, as
-# scripts/picture_data.py added writes them. The python must have the
+# database. NAMES lists the cells that a release adds, one a line, as
+# scripts/picture_data.py added writes them, and WHAT names them in the
+# legend and caption. The python must have the
 # klayout module.
 
 import argparse
@@ -41,7 +43,6 @@ REPAIR_NAMES = re.compile(r"(hold|wire|load_slew|input|output|rebuffer|split|clo
 PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST", "CORE_ANTENNACELL")
 MARK_COLOUR = 0x00ffff
 HALO_COLOUR = 0x000000
-MARK_LABEL = "ECO cells (release 1.1)"
 
 
 def classify(name, source):
@@ -104,7 +105,8 @@ def main():
     parser.add_argument("--cells", default="build/pictures/cells.tsv")
     parser.add_argument("--database", default="build/flow/final/kilgore_rfo.odb",
                         help="database that the cells came from, for the caption")
-    parser.add_argument("--mark", help="file of cell names drawn on top as the release 1.1 ECO cells")
+    parser.add_argument("--mark", help="file of cell names drawn on top, the cells that a release adds")
+    parser.add_argument("--marked", default="ECO cells (release 1.1)", help="what the marked cells are, for the legend")
     parser.add_argument("--png")
     parser.add_argument("--width", type=int, default=2000)
     arguments = parser.parse_args()
@@ -145,7 +147,7 @@ def main():
             canvas.box(halo, x0 - spread, y0 - spread, x1 + spread, y1 + spread)
             spread = 2 * canvas.pixel
             canvas.box(mark, x0 - spread, y0 - spread, x1 + spread, y1 + spread)
-        title += ", ECO cells marked"
+        title += f", {arguments.marked.split(' (')[0]} marked"
         print(f"picture_placement: {len(marked)} cells marked from {arguments.mark}")
 
     # Write the title above the die
@@ -155,7 +157,7 @@ def main():
     size = 2.6
     entries = [(layers[name], f"{name}  {grouped(len(cells[name]))}") for name in layers]
     if marked:
-        entries.append((mark, f"{MARK_LABEL}  {grouped(len(marked))}"))
+        entries.append((mark, f"{arguments.marked}  {grouped(len(marked))}"))
     y = canvas.legend(entries, die[0], die[1] - 4.0, 64.0, size, 4)
     caption = (f"Standard cells of {shown_path(arguments.database)} ({grouped(total)}), "
                "coloured by unit (the first level of the instance name), with the cell count of each. "
@@ -164,7 +166,7 @@ def main():
                f"Filler and tap cells ({grouped(physical)}) are not drawn. "
                "Macros are outlined in black with their instance names. ")
     if marked:
-        caption += (f"The {grouped(len(marked))} cells named in {shown_path(arguments.mark)}, which release 1.1 adds, "
+        caption += (f"The {grouped(len(marked))} cells named in {shown_path(arguments.mark)}, the {arguments.marked}, "
                     "are drawn again on top in cyan, grown by two pixels and with a black halo, "
                     "and are also counted in their units. ")
     caption += "Drawn by scripts/picture_placement.py."

@@ -79,4 +79,32 @@ module = "rfo_ecc_pkg"
 text = ["position_table();", "for (int position = 3; position < 64; position++) begin", "if ((position & (position - 1)) != 0) begin"]
 reason = "position_table only computes the constant POSITIONS during elaboration, so no input or simulated cycle runs it"
 
-# Frozen start and the ECO's goals
+# Release 1.2.1 starts from release 1.2's final database, which make
+# rebuilds from the earlier releases' scripts
+[frozen]
+start = "build/spares/final/kilgore_rfo.odb"
+keep = ["pins", "pin_order", "outline", "base_layers"]
+reason = "release 1.2.1 is a metal-only ECO on release 1.2's layout: every cell, spare and fill cell stays in its place, and only the connections of the spare gates that the fix uses change"
+
+# No cell is added, removed, moved or resized; only the nets that the fix
+# changes are routed, with the start nets whose wires cross the spare
+# gates that it uses
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 60

@@ -1,0 +1,230 @@
+# Release 1.2: spare gates placed into release 1.1's final database
+
+set ::clock_tree_built 1
+set flow_input $::env(SPARES_START)
+set eco_dir $::env(ECO_DIR)
+set pitch_um $::env(SPARES_PITCH)
+source flow/load.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set started [clock seconds]
+
+proc say {line} {
+  puts "spares: $line"
+}
+
+# Nets of the paths with little slack, timed on the routed wires'
+# extraction, which the spares keep clear of: a net that crosses a spare is
+# routed again, and two such nets cost release 1.1's worst path 2.6 ps
+# (run trace_r01)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco_dir/start.spef
+read_spef $eco_dir/start.spef
+set_propagated_clock [all_clocks]
+set tight [dict create]
+foreach {kind corner margin} [list max slow $::env(SPARES_SETUP_MARGIN) min fast $::env(SPARES_HOLD_MARGIN)] {
+  set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  set worst ""
+  set last ""
+  set unread 0
+  foreach path $paths {
+    if {[catch {get_property $path slack} slack]} {
+      incr unread
+      continue
+    }
+    set last $slack
+    if {$worst eq ""} { set worst $last }
+    foreach point [get_property $path points] {
+      if {[catch {get_property $point pin} pin] || [catch {get_nets -quiet -of_objects $pin} net]} {
+        incr unread
+        continue
+      }
+
+      # Ports give no net here
+      if {$net ne "" && $net ne "NULL"} {
+        dict set tight [get_full_name $net] 1
+      }
+    }
+  }
+  if {![llength $paths]} {
+    utl::error FLW 1206 "no $kind path at the $corner corner has less than $margin ps of slack"
+  }
+  say [format "%d %s paths at the %s corner under %s ps, slack %.1f to %.1f ps, %d points unread" [llength $paths] \
+    $kind $corner $margin $worst $last $unread]
+  if {$unread > 0} {
+    utl::error FLW 1205 "$unread points of the $kind paths could not be read"
+  }
+}
+set file [open $eco_dir/tight_nets.txt w]
+foreach name [lsort [dict keys $tight]] {
+  puts $file $name
+}
+close $file
+say "[dict size $tight] nets lie on those paths"
+
+# Take out the fill, and open the incremental global route before any edit
+remove_fillers
+global_route -start_incremental
+
+# Write the core, rows, blockages and cells for the planner
+set file [open $eco_dir/geometry.txt w]
+set core [$block getCoreArea]
+puts $file "dbu $dbu"
+puts $file "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+foreach row [$block getRows] {
+  set site [$row getSite]
+  lassign [$row getOrigin] x y
+  puts $file "row $x $y [$row getSiteCount] [$site getWidth] [$site getHeight] [$row getOrient]"
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  puts $file "blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {[$blockage isSoft] ? "soft" : "hard"}]"
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set kind [[$inst getMaster] getType]
+  puts $file "cell [$box xMin] [$box yMin] [$box xMax] [$box yMax] $kind"
+  set halo [$inst getHalo]
+  if {$halo ne "NULL"} {
+    puts $file "halo [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]"
+  }
+}
+close $file
+
+# Write the masters' widths, then plan the groups over the start wires
+set kinds {
+  inv2 INVx2_ASAP7_75t_L
+  inv4 INVx4_ASAP7_75t_L
+  buf2 BUFx2_ASAP7_75t_L
+  buf4 BUFx4_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L
+  nor2 NOR2x1_ASAP7_75t_L
+  nand3 NAND3x1_ASAP7_75t_L
+  nor3 NOR3x1_ASAP7_75t_L
+  nand4 NAND4xp75_ASAP7_75t_L
+  nor4 NOR4xp75_ASAP7_75t_L
+  aoi21 AOI21x1_ASAP7_75t_L
+  oai21 OAI21x1_ASAP7_75t_L
+  aoi22 AOI22x1_ASAP7_75t_L
+  oai22 OAI22x1_ASAP7_75t_L
+  xor2 XOR2x2_ASAP7_75t_L
+  tie TIELOx1_ASAP7_75t_L
+}
+set file [open $eco_dir/kinds.txt w]
+foreach {kind master_name} $kinds {
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 1201 "no cell $master_name in the libraries"
+  }
+  puts $file "$kind $master_name [$master getWidth]"
+}
+close $file
+write_def $eco_dir/start.def
+exec python3 eco/spares/plan_spares.py $platform/lef/asap7_tech_1x_201209.lef $eco_dir/geometry.txt $eco_dir/kinds.txt $eco_dir/start.def \
+  $eco_dir/tight_nets.txt $pitch_um $eco_dir/plan.txt >@ stdout 2>@ stderr
+
+# Create the groups: every input on the group's tie cell, outputs open
+set new_insts {}
+set tie_nets [dict create]
+set planned [dict create]
+set file [open $eco_dir/plan.txt]
+foreach line [split [string trim [read $file]] \n] {
+  if {[string match #* $line]} continue
+  lassign $line name master_name x y orient group
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1202 "could not create $name"
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend new_insts $inst
+  dict set planned $name [list $x $y]
+  if {![dict exists $tie_nets $group]} {
+    dict set tie_nets $group [odb::dbNet_create $block ${group}_tie]
+  }
+}
+close $file
+foreach inst $new_insts {
+  regexp {^(spare_\d+_\d+)_} [$inst getName] -> group
+  set net [dict get $tie_nets $group]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set is_tie [string match *TIELO* [[$inst getMaster] getName]]
+    if {$is_tie && [$iterm isOutputSignal]} {
+      $iterm connect $net
+    } elseif {!$is_tie && [$iterm isInputSignal]} {
+      $iterm connect $net
+    }
+  }
+}
+global_connect
+
+# Keep the spares and their tie nets from repair and buffering, once connected
+foreach inst $new_insts {
+  $inst setDoNotTouch 1
+}
+dict for {group net} $tie_nets {
+  $net setDoNotTouch 1
+}
+say "created [llength $new_insts] cells in [dict size $tie_nets] groups"
+
+# Legalise with every start cell locked; the planned places are legal, so
+# no spare may move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+set moved 0
+foreach inst $new_insts {
+  if {[$inst getLocation] ne [dict get $planned [$inst getName]]} {
+    incr moved
+    say "[$inst getName] moved from [dict get $planned [$inst getName]] to [$inst getLocation]"
+  }
+}
+if {$moved} {
+  utl::error FLW 1203 "$moved spares left their planned places"
+}
+say "placed the spares, [llength $locked] start cells locked"
+
+# Guide the tie nets alone, so that the detailed router routes them among the start wires
+foreach net [$block getNets] {
+  if {![dict exists $tie_nets [regsub {_tie$} [$net getName] ""]] || ![string match spare_*_tie [$net getName]]} {
+    $net clearGuides
+  }
+}
+global_route -end_incremental -verbose
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} { incr guided }
+}
+if {$guided != [dict size $tie_nets]} {
+  utl::error FLW 1204 "$guided nets have guides, but [dict size $tie_nets] tie nets were created"
+}
+
+# Write the lists of new cells and changed nets, and the placed database
+set file [open $eco_dir/new_cells.txt w]
+foreach inst $new_insts {
+  puts $file [$inst getName]
+}
+close $file
+set file [open $eco_dir/changed_nets.txt w]
+foreach name [lsort [lmap net [dict values $tie_nets] {$net getName}]] {
+  puts $file $name
+}
+close $file
+say "[dict size $tie_nets] tie nets to route, in [expr {[clock seconds] - $started}] s"
+write_db $eco_dir/placed.odb
