@@ -462,6 +462,7 @@ module kilgore_rfo_tb;
         foreach (waiting_hints[i])
           if (waiting_hints[i].core == m.core && waiting_hints[i].txn == m.hint_txn && waiting_hints[i].line == m.line) begin
             waiting_hints[i].granted = 1;
+            waiting_hints[i].grant_tick = tick;
             new_grants.push_back(waiting_hints[i]);
             waiting_hints.delete(i);
             break;

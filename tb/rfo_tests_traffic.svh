@@ -264,28 +264,287 @@
     return real'(count) / real'(last - first);
   endfunction
 
+  // Workload lines, their sharers beyond cores 0 and 1, and the reads and drops still in flight
+  bit [35:0] workload_lines[$];
+  bit [23:0] workload_sharers[48];
+  bit [23:0] workload_pending[48];
+  longint workload_added[48][24];
+  int workload_next;
+
+  function automatic int workload_index(bit [35:0] line);
+    foreach (workload_lines[j])
+      if (workload_lines[j] == line)
+        return j;
+    return -1;
+  endfunction
+
+  // Note the sharers that finished reads and drops leave on the workload lines
+  function automatic void follow_writing();
+    rfo_op op;
+    foreach (outstanding[i]) begin
+      int index;
+      op = outstanding[i];
+      if (!op.result_seen || op.followed || (op.kind != K_READ && op.kind != K_DROP))
+        continue;
+      index = workload_index(op.line);
+      if (index < 0)
+        continue;
+      op.followed = 1;
+      workload_pending[index][op.core] = 1'b0;
+      if (op.kind == K_READ) begin
+        workload_sharers[index][op.core] = 1'b1;
+        workload_added[index][op.core] = tick;
+      end
+      else
+        workload_sharers[index][op.core] = 1'b0;
+    end
+  endfunction
+
+  // Queue reads that add a sharer and LLC drops that remove one, up to the given queue depths
+  function automatic void queue_writing(int reads, int drops);
+    while (lookup_queue.size() < reads) begin
+      int core;
+      workload_next = (workload_next + 1) % workload_lines.size();
+      core = -1;
+      for (int c = 2; c < 24; c++)
+        if (core < 0 && !workload_sharers[workload_next][c] && !workload_pending[workload_next][c])
+          core = c;
+      if (core < 0)
+        break;
+      workload_pending[workload_next][core] = 1'b1;
+      void'(issue(K_READ, core, workload_lines[workload_next]));
+    end
+    for (int attempt = 0; attempt < 8 && llc_queue.size() < drops; attempt++) begin
+      int index;
+      int core;
+      index = $urandom_range(workload_lines.size() - 1);
+      core = 2 + $urandom_range(21);
+      if (workload_sharers[index][core] && !workload_pending[index][core] && workload_added[index][core] >= 0 &&
+          tick > workload_added[index][core] + 20) begin
+        workload_pending[index][core] = 1'b1;
+        void'(issue(K_DROP, core, workload_lines[index]));
+      end
+    end
+  endfunction
+
+  // Grants at the west pins and claims at the east pins in a window, per cycle
+  function automatic real grant_rate(rfo_op hints[$], rfo_op claims[$], longint first, longint last, bit with_claims);
+    int count;
+    count = 0;
+    foreach (hints[i])
+      if (hints[i].granted && hints[i].grant_tick >= first && hints[i].grant_tick < last)
+        count++;
+    if (with_claims)
+      foreach (claims[i])
+        if (claims[i].result_seen && claims[i].result[60] && claims[i].result_tick >= first &&
+            claims[i].result_tick < last)
+          count++;
+    return real'(count) / real'(last - first);
+  endfunction
+
+  // Claim each new grant with a store miss from its core
+  function automatic void claim_grants(ref rfo_op claims[$]);
+    rfo_op op;
+    while (new_grants.size() > 0) begin
+      op = new_grants.pop_front();
+      claims.push_back(issue(K_STORE, op.core, op.line));
+    end
+  endfunction
+
+  function automatic int claims_done(rfo_op claims[$]);
+    int count;
+    count = 0;
+    foreach (claims[i])
+      if (claims[i].result_seen)
+        count++;
+    return count;
+  endfunction
+
+  // Hints to lines that no other core holds, each granted in its own pass and claimed by its core
+  task automatic hint_phase(output real ops_per_cycle);
+    localparam int OPEN_HINTS = 14;
+    bit [35:0] lines[$];
+    rfo_op hints[$];
+    rfo_op claims[$];
+    longint start;
+    int next;
+    int unclaimed;
+
+    // Fresh lines one to a set across both halves; every third is first read by the core that will hint it
+    for (int i = 0; i < 360; i++) begin
+      lines.push_back(line_of((i * 37 + 1) % 512, 'h3000 + i));
+      if (i % 3 == 0)
+        void'(issue(K_READ, i % 24, lines[i]));
+    end
+    settle();
+
+    // Keep the hints that have not been claimed well below the entries that hints may hold, so that none is dropped
+    $display("cycle %0d: hints that write the filter", tick);
+    start = tick;
+    next = 0;
+    while (tick < start + 800) begin
+      @(posedge clk);
+      claim_grants(claims);
+      while (lookup_queue.size() < 3 && next < lines.size() && next - claims_done(claims) < OPEN_HINTS) begin
+        hints.push_back(issue(K_HINT, next % 24, lines[next]));
+        next++;
+      end
+    end
+    if (next == lines.size())
+      fail("the hint phase ran out of lines");
+
+    // Claim the last grants
+    while (claims_done(claims) < hints.size() && tick < start + 2000) begin
+      @(posedge clk);
+      claim_grants(claims);
+    end
+    wait_quiet();
+    ops_per_cycle = grant_rate(hints, claims, start + 100, start + 700, 1);
+    unclaimed = 0;
+    foreach (hints[i])
+      if (!hints[i].granted)
+        fail($sformatf("%s to a line that no other core holds was not granted", hints[i].text()));
+    foreach (claims[i])
+      if (!claims[i].result[60])
+        unclaimed++;
+    if (unclaimed > 0)
+      fail($sformatf("%0d of %0d store misses after their grants did not claim them", unclaimed, claims.size()));
+    $display("cycle %0d: %0d hints granted and claimed", tick, claims.size() - unclaimed);
+    settle();
+  endtask
+
+  // Hints that run an invalidation round, a third of their grants left to expire, with writing lookups
+  task automatic round_phase(output real hints_per_cycle, output int expiries);
+    localparam int LINES = 12;
+    bit [35:0] lines[LINES];
+    bit [23:0] holders[LINES];
+    rfo_op active[LINES];
+    bit claiming[LINES];
+    longint ready[LINES];
+    rfo_op hints[$];
+    rfo_op claims[$];
+    rfo_op op;
+    longint start;
+    int releases;
+    int granted;
+    int claimed;
+    int core;
+
+    // Lines held by two cores each
+    for (int i = 0; i < LINES; i++) begin
+      lines[i] = line_of((i * 41 + 7) % 512, 'h4000 + i);
+      holders[i] = '0;
+      holders[i][(2 * i) % 24] = 1'b1;
+      holders[i][(2 * i + 1) % 24] = 1'b1;
+      void'(issue(K_READ, (2 * i) % 24, lines[i]));
+      void'(issue(K_READ, (2 * i + 1) % 24, lines[i]));
+      active[i] = null;
+      claiming[i] = 0;
+      ready[i] = 0;
+    end
+    settle();
+    write_timeout(64);
+
+    $display("cycle %0d: hints with rounds and expiries", tick);
+    start = tick;
+    releases = flits_seen[M_RELEASE];
+    granted = 0;
+    while (tick < start + 800) begin
+      @(posedge clk);
+
+      // Claim two grants in three and leave the third to its timer
+      while (new_grants.size() > 0) begin
+        op = new_grants.pop_front();
+        if (!inval_tick.exists(op.line) || inval_tick[op.line] < op.arrival)
+          fail($sformatf("%s was granted without an invalidation round", op.text()));
+        foreach (active[i])
+          if (active[i] == op) begin
+            holders[i] = 24'd1 << op.core;
+            claiming[i] = granted % 3 != 2;
+            if (claiming[i])
+              claims.push_back(issue(K_STORE, op.core, op.line));
+          end
+        granted++;
+      end
+
+      // Free a line once its entry is gone: after the claim's result, or after the release and its ack
+      foreach (active[i])
+        if (active[i] != null && active[i].granted) begin
+          if (claiming[i]) begin
+            foreach (claims[j])
+              if (claims[j].line == lines[i] && claims[j].result_seen && !claims[j].followed) begin
+                claims[j].followed = 1;
+                active[i] = null;
+                ready[i] = tick + 20;
+              end
+          end
+          else if (release_tick.exists(lines[i]) && release_tick[lines[i]] > grant_tick[lines[i]]) begin
+            active[i] = null;
+            ready[i] = tick + ack_delay_max + 20;
+          end
+        end
+
+      // Hint a free line from a core that does not hold it
+      foreach (active[i])
+        if (active[i] == null && ready[i] <= tick && lookup_queue.size() < 2) begin
+          core = int'((tick + i) % 24);
+          while (holders[i][core])
+            core = (core + 1) % 24;
+          active[i] = issue(K_HINT, core, lines[i]);
+          hints.push_back(active[i]);
+        end
+
+      // Mix in a writing lookup every third cycle, so that claims still meet their timers
+      follow_writing();
+      if (tick % 3 == 0)
+        queue_writing(1, tick % 6 == 0 ? 1 : 0);
+    end
+
+    // Grants that come after the phase are left to expire
+    wait_quiet();
+    new_grants.delete();
+    hints_per_cycle = grant_rate(hints, claims, start + 100, start + 700, 0);
+    granted = 0;
+    foreach (hints[i])
+      if (!hints[i].granted)
+        fail($sformatf("%s to a line with other sharers was not granted", hints[i].text()));
+      else
+        granted++;
+    claimed = 0;
+    foreach (claims[i])
+      if (claims[i].result[60])
+        claimed++;
+
+    // No other lookup touches these lines, so every release was sent by a timer
+    expiries = flits_seen[M_RELEASE] - releases;
+    if (expiries != granted - claimed)
+      fail($sformatf("%0d releases for %0d unclaimed grants", expiries, granted - claimed));
+    $display("cycle %0d: %0d hints granted after their rounds, %0d claimed, %0d expired (%0d of them before their store miss)",
+             tick, granted, claimed, expiries, claims.size() - claimed);
+    settle();
+  endtask
+
   task automatic test_workload();
     int latency;
-    bit [35:0] lines[$];
-    bit [23:0] sharers[48];
-    bit [23:0] pending[48];
-    longint added[48][24];
     longint start;
     real clean;
     real writing;
+    real hint_ops;
+    real hints;
+    int expiries;
     rfo_op op;
-    int next_line;
     start_block();
     measure_latency(latency);
     $display("FIGURE request_to_result_cycles %0d", latency);
 
     // Lines shared by cores 0 and 1, across both set halves
+    workload_lines.delete();
     for (int i = 0; i < 48; i++) begin
-      lines.push_back(line_of(i * 10 + 3, 'h2000 + i));
-      sharers[i] = 24'b11;
-      pending[i] = '0;
-      void'(issue(K_READ, 0, lines[i]));
-      void'(issue(K_READ, 1, lines[i]));
+      workload_lines.push_back(line_of(i * 10 + 3, 'h2000 + i));
+      workload_sharers[i] = 24'b11;
+      workload_pending[i] = '0;
+      void'(issue(K_READ, 0, workload_lines[i]));
+      void'(issue(K_READ, 1, workload_lines[i]));
     end
     settle();
 
@@ -296,9 +555,9 @@
     while (tick < start + 800) begin
       @(posedge clk);
       while (lookup_queue.size() < 4)
-        void'(issue(K_READ, $urandom_range(1), lines[$urandom_range(lines.size() - 1)]));
+        void'(issue(K_READ, $urandom_range(1), workload_lines[$urandom_range(workload_lines.size() - 1)]));
       while (llc_queue.size() < 2)
-        void'(issue(K_QUERY, 0, lines[$urandom_range(lines.size() - 1)]));
+        void'(issue(K_QUERY, 0, workload_lines[$urandom_range(workload_lines.size() - 1)]));
     end
     clean = rate(start + 100, start + 700);
     wait_quiet();
@@ -308,60 +567,33 @@
     $display("cycle %0d: writing lookups", tick);
     result_ticks.delete();
     start = tick;
-    next_line = 0;
-    for (int i = 0; i < lines.size(); i++)
+    workload_next = 0;
+    for (int i = 0; i < workload_lines.size(); i++)
       for (int c = 0; c < 24; c++)
-        added[i][c] = -1;
+        workload_added[i][c] = -1;
     while (tick < start + 800) begin
       @(posedge clk);
-      foreach (outstanding[i]) begin
-        op = outstanding[i];
-        if (op.result_seen && !op.followed) begin
-          int index;
-          op.followed = 1;
-          for (int j = 0; j < lines.size(); j++)
-            if (lines[j] == op.line)
-              index = j;
-          pending[index][op.core] = 1'b0;
-          if (op.kind == K_READ) begin
-            sharers[index][op.core] = 1'b1;
-            added[index][op.core] = tick;
-          end
-          else
-            sharers[index][op.core] = 1'b0;
-        end
-      end
-      while (lookup_queue.size() < 4) begin
-        int core;
-        next_line = (next_line + 1) % lines.size();
-        core = -1;
-        for (int c = 2; c < 24; c++)
-          if (core < 0 && !sharers[next_line][c] && !pending[next_line][c])
-            core = c;
-        if (core < 0)
-          break;
-        pending[next_line][core] = 1'b1;
-        void'(issue(K_READ, core, lines[next_line]));
-      end
-      for (int attempt = 0; attempt < 8 && llc_queue.size() < 2; attempt++) begin
-        int index;
-        int core;
-        index = $urandom_range(lines.size() - 1);
-        core = 2 + $urandom_range(21);
-        if (sharers[index][core] && !pending[index][core] && added[index][core] >= 0 &&
-            tick > added[index][core] + 20) begin
-          pending[index][core] = 1'b1;
-          void'(issue(K_DROP, core, lines[index]));
-        end
-      end
+      follow_writing();
+      queue_writing(4, 2);
     end
     writing = rate(start + 100, start + 700);
     wait_quiet();
     $display("FIGURE writing_lookups_per_cycle %0.3f", writing);
     settle();
+
+    // Grant, invalidation and release acks come soon, so that the hint phases are not held by the agents
+    ack_delay_max = 3;
+    egress_delay_max = 1;
+    hint_phase(hint_ops);
+    $display("FIGURE hint_phase_ops_per_cycle %0.3f", hint_ops);
+    round_phase(hints, expiries);
+    $display("FIGURE hints_per_cycle %0.3f", hints);
+
     if (clean < 1.0)
       fail($sformatf("clean lookups ran at %0.3f per cycle, the specification gives one per cycle", clean));
     if (writing < 0.5)
       fail($sformatf("writing lookups ran at %0.3f per cycle, the specification gives one per two cycles", writing));
+    if (hint_ops < 0.5)
+      fail($sformatf("hints and claims ran at %0.3f per cycle, the specification gives one per two cycles", hint_ops));
     check_counters("after the workload");
   endtask
