@@ -9,11 +9,16 @@ release 1.1 ID and map. The expiry cases run in +test=expiries; design_eco.json
 runs them after +test=basic in one run ("+test=basic,expiries"), because the
 bench is limited to twelve runs.
 
+In the workload, no lookup competes for the lines of the phase of hints with
+rounds and expiries, so every release there is sent by a timer. The bench reads
+EXPIRIES before and after that phase and holds the difference to the number of
+releases that the phase saw, and the count itself to the model's range.
+
 tb/ itself stays the release 1.0 testbench, which design.json runs.
 
 diff -ruN a/tb/kilgore_rfo_tb.sv b/tb/kilgore_rfo_tb.sv
---- a/tb/kilgore_rfo_tb.sv	2026-12-25 11:48:46.719314969 +0000
-+++ b/tb/kilgore_rfo_tb.sv	2026-12-25 12:56:40.633027262 +0000
+--- a/tb/kilgore_rfo_tb.sv	2026-12-26 06:36:40.351695172 +0000
++++ b/tb/kilgore_rfo_tb.sv	2026-12-26 06:36:40.364285585 +0000
 @@ -94,7 +94,8 @@
    localparam bit [31:0] REG_DIAG_CTRL = 'h30;
    localparam bit [31:0] REG_DIAG_DATA_LO = 'h34;
@@ -68,7 +73,7 @@ diff -ruN a/tb/kilgore_rfo_tb.sv b/tb/kilgore_rfo_tb.sv
      case (m.mclass)
        M_INVAL: begin
          if (!touched.exists(m.line) || m.core > 23 || !touched[m.line][m.core])
-@@ -494,6 +518,40 @@
+@@ -495,6 +519,40 @@
        model_fail($sformatf("egress %s disagrees with the model", m.text()));
    endfunction
  
@@ -109,7 +114,7 @@ diff -ruN a/tb/kilgore_rfo_tb.sv b/tb/kilgore_rfo_tb.sv
    function automatic void take_result(bit [63:0] data);
      rfo_message m;
      rfo_op op;
-@@ -706,14 +764,25 @@
+@@ -707,14 +765,25 @@
        if (trace)
          $display("cycle %0d: ingress %s entry %0d from core %0d", tick, ack_name(item.opcode), item.index, item.core);
        last_activity = tick;
@@ -143,7 +148,7 @@ diff -ruN a/tb/kilgore_rfo_tb.sv b/tb/kilgore_rfo_tb.sv
      end
      else if (lookup_queue.size() > 0 && lookup_queue[0].due <= tick && credits[lookup_queue[0].flit_class] > 0) begin
        item = lookup_queue.pop_front();
-@@ -752,6 +821,28 @@
+@@ -753,6 +822,28 @@
        mesh_in_flit <= flit;
        last_activity = tick;
      end
@@ -172,7 +177,7 @@ diff -ruN a/tb/kilgore_rfo_tb.sv b/tb/kilgore_rfo_tb.sv
  
      take_credits();
  
-@@ -801,9 +892,13 @@
+@@ -802,9 +893,13 @@
  
    // AHB-Lite master, zero wait states
  
@@ -186,7 +191,7 @@ diff -ruN a/tb/kilgore_rfo_tb.sv b/tb/kilgore_rfo_tb.sv
      ahb_hsel <= 1'b1;
      ahb_haddr <= address;
      ahb_htrans <= 2'(trans);
-@@ -867,6 +962,11 @@
+@@ -868,6 +963,11 @@
        return 0;
      if (quick_queries > 0 || quick_hints > 0 || quick_seen < quick_sent || quick_hints_out > 0)
        return 0;
@@ -198,7 +203,7 @@ diff -ruN a/tb/kilgore_rfo_tb.sv b/tb/kilgore_rfo_tb.sv
      foreach (scheduled[i])
        if (!ack_held(scheduled[i]))
          return 0;
-@@ -943,15 +1043,29 @@
+@@ -944,15 +1044,29 @@
    task automatic check_counters(string when);
      bit [31:0] value;
      int expected;
@@ -233,7 +238,7 @@ diff -ruN a/tb/kilgore_rfo_tb.sv b/tb/kilgore_rfo_tb.sv
        expected = model.total(i);
        if (expected < 0)
          $display("cycle %0d: %s reads %0d, model undecided", tick, name[i], value);
-@@ -966,11 +1080,48 @@
+@@ -967,11 +1081,48 @@
    `include "rfo_tests_traffic.svh"
    `include "rfo_tests_ecc.svh"
    `include "rfo_tests_bist.svh"
@@ -283,7 +288,7 @@ diff -ruN a/tb/kilgore_rfo_tb.sv b/tb/kilgore_rfo_tb.sv
      void'($value$plusargs("watchdog=%d", watchdog_cycles));
      repeat (watchdog_cycles)
        @(posedge clk);
-@@ -1038,24 +1189,35 @@
+@@ -1039,24 +1190,35 @@
        test_name = "basic";
      void'($value$plusargs("seed=%d", seed));
      void'($urandom(seed));
@@ -336,8 +341,8 @@ diff -ruN a/tb/kilgore_rfo_tb.sv b/tb/kilgore_rfo_tb.sv
    end
  
 diff -ruN a/tb/rfo_ref_model.svh b/tb/rfo_ref_model.svh
---- a/tb/rfo_ref_model.svh	2026-12-25 11:48:46.719921456 +0000
-+++ b/tb/rfo_ref_model.svh	2026-12-25 11:48:53.784810884 +0000
+--- a/tb/rfo_ref_model.svh	2026-12-26 06:36:40.352181945 +0000
++++ b/tb/rfo_ref_model.svh	2026-12-26 06:36:40.364999884 +0000
 @@ -130,6 +130,19 @@
      return sum;
    endfunction
@@ -372,8 +377,8 @@ diff -ruN a/tb/rfo_ref_model.svh b/tb/rfo_ref_model.svh
      end
    endfunction
 diff -ruN a/tb/rfo_set_model.svh b/tb/rfo_set_model.svh
---- a/tb/rfo_set_model.svh	2026-12-25 11:48:46.719982982 +0000
-+++ b/tb/rfo_set_model.svh	2026-12-25 11:48:53.784336794 +0000
+--- a/tb/rfo_set_model.svh	2026-12-26 06:36:40.352233872 +0000
++++ b/tb/rfo_set_model.svh	2026-12-26 06:36:40.365514640 +0000
 @@ -59,12 +59,12 @@
      rfo_set_state found[$];
      rfo_set_state next[$];
@@ -445,8 +450,8 @@ diff -ruN a/tb/rfo_set_model.svh b/tb/rfo_set_model.svh
      string t;
      t = "";
 diff -ruN a/tb/rfo_set_state.svh b/tb/rfo_set_state.svh
---- a/tb/rfo_set_state.svh	2026-12-25 11:48:46.720259741 +0000
-+++ b/tb/rfo_set_state.svh	2026-12-25 11:48:53.783153595 +0000
+--- a/tb/rfo_set_state.svh	2026-12-26 06:36:40.352289667 +0000
++++ b/tb/rfo_set_state.svh	2026-12-26 06:36:40.365863404 +0000
 @@ -16,6 +16,8 @@
    int hint_drops;
    int ecc_corrected;
@@ -496,8 +501,8 @@ diff -ruN a/tb/rfo_set_state.svh b/tb/rfo_set_state.svh
          next.push_back(s);
        end
 diff -ruN a/tb/rfo_tests_basic.svh b/tb/rfo_tests_basic.svh
---- a/tb/rfo_tests_basic.svh	2026-12-25 11:48:46.720650053 +0000
-+++ b/tb/rfo_tests_basic.svh	2026-12-25 11:50:02.370743459 +0000
+--- a/tb/rfo_tests_basic.svh	2026-12-26 06:36:40.352426914 +0000
++++ b/tb/rfo_tests_basic.svh	2026-12-26 06:36:40.366288391 +0000
 @@ -63,6 +63,7 @@
      expect_register(REG_DIAG_CTRL, 0, 32'hFFFF_FFFF, " (DIAG_CTRL reset)");
      expect_register(REG_DIAG_DATA_LO, 0, 32'hFFFF_FFFF, " (DIAG_DATA_LO reset)");
@@ -543,7 +548,7 @@ diff -ruN a/tb/rfo_tests_basic.svh b/tb/rfo_tests_basic.svh
    // Each row of the operation table, one lookup at a time
 diff -ruN a/tb/rfo_tests_expiry.svh b/tb/rfo_tests_expiry.svh
 --- a/tb/rfo_tests_expiry.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/rfo_tests_expiry.svh	2026-12-25 12:56:40.635278854 +0000
++++ b/tb/rfo_tests_expiry.svh	2026-12-26 06:36:40.366577553 +0000
 @@ -0,0 +1,489 @@
 +// Grant expiries and the EXPIRIES counter
 +
@@ -1034,3 +1039,37 @@ diff -ruN a/tb/rfo_tests_expiry.svh b/tb/rfo_tests_expiry.svh
 +    expiry_reset();
 +    expiry_saturation();
 +  endtask
+diff -ruN a/tb/rfo_tests_traffic.svh b/tb/rfo_tests_traffic.svh
+--- a/tb/rfo_tests_traffic.svh	2026-12-26 06:36:40.352695648 +0000
++++ b/tb/rfo_tests_traffic.svh	2026-12-26 06:36:40.650278140 +0000
+@@ -532,6 +532,10 @@
+     real hint_ops;
+     real hints;
+     int expiries;
++    bit [31:0] expiries_before;
++    bit [31:0] expiries_after;
++    int low;
++    int high;
+     rfo_op op;
+     start_block();
+     measure_latency(latency);
+@@ -586,9 +590,19 @@
+     egress_delay_max = 1;
+     hint_phase(hint_ops);
+     $display("FIGURE hint_phase_ops_per_cycle %0.3f", hint_ops);
++    ahb_read(REG_EXPIRIES, expiries_before);
+     round_phase(hints, expiries);
+     $display("FIGURE hints_per_cycle %0.3f", hints);
+ 
++    // Every release of the round phase came from a timer, so EXPIRIES counts each one, and the model agrees
++    ahb_read(REG_EXPIRIES, expiries_after);
++    model.expiries(low, high);
++    $display("cycle %0d: EXPIRIES reads %0d, %0d grants expired in the round phase, model %0d to %0d", tick,
++             expiries_after, expiries, low, high);
++    if (expiries_after - expiries_before != 32'(expiries) || expiries_after < low || expiries_after > high)
++      fail($sformatf("EXPIRIES counted %0d in the round phase, %0d grants expired there (model %0d to %0d)",
++                     expiries_after - expiries_before, expiries, low, high));
++
+     if (clean < 1.0)
+       fail($sformatf("clean lookups ran at %0.3f per cycle, the specification gives one per cycle", clean));
+     if (writing < 0.5)
