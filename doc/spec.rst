@@ -557,3 +557,40 @@ At the slow corner (SS, 0.63 V, 100 C) the period of 1,250 ps less 30 ps of unce
      - correction, compare, hit select, action and 120 um of wire, about 700 ps
 
 Every west, east and AHB output comes straight from a register, and every input is registered before any logic, because the port budgets (810 ps, 500 ps and 560 ps of external delay out of 1,250 ps) leave little more than a wire and a buffer.
+
+Verification
+============
+
+Sustained workload
+------------------
+
+The testbench's workload run (``+test=workload``) measures the throughput that the pipeline rules allow, and its log gives each figure on a ``FIGURE`` line that you can compare with the table below. After the latency check it fills 48 lines with cores 0 and 1 as sharers, across both set halves, and then runs four phases in turn. Each phase issues its traffic for 800 cycles and is counted over its steady middle, from its cycle 100 to its cycle 700, which leaves out the start and the drain. The block drains between phases, and the reference model checks every output of every phase, each grant, claim, release and expiry included. A grant is counted in the cycle in which it is at the west output pins, and a result in the cycle in which it transfers at the east pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 16 30
+
+   * - Phase
+     - Traffic
+     - Figure
+     - Counted, per cycle of the window
+   * - clean lookups
+     - reads from cores 0 and 1 and LLC queries, all to the 48 lines, so that no lookup changes the filter
+     - ``clean_lookups_per_cycle``, at least 1.0
+     - LLC results
+   * - writing lookups
+     - reads from cores 2 to 23 that add a sharer and LLC drops that remove one, all to the 48 lines
+     - ``writing_lookups_per_cycle``, at least 0.5
+     - LLC results
+   * - hints that write the filter
+     - hints from the 24 cores, each to a fresh line that no other core holds (a third of them held by the hinting core, the rest misses that take an invalid way), each followed by its core's grant ack and the store miss that claims the grant
+     - ``hint_phase_ops_per_cycle``, at least 0.5
+     - grants plus LLC results with the claimed bit set
+   * - hints with rounds and expiries
+     - hints to 12 lines that other cores hold, so that each runs an invalidation round and is granted at its last ack, with ``TIMEOUT`` at 64; two grants in three are claimed and the third is left to expire, and a read or LLC drop to the 48 lines is mixed in every third cycle
+     - ``hints_per_cycle``, no bound
+     - grants
+
+In the third phase every counted operation writes the filter once. A hint that is granted in its own pass writes the entry with its core as owner, and the claim writes it again with pregrant cleared. The grant ack between them writes nothing, but a hint, its grant ack and its claim still take three issue slots and three ingress flits, so the phase cannot exceed two operations in three cycles (0.67). The phase keeps at most 14 hints that have not yet been claimed, well below the entries that hints may hold, so that no hint is dropped. The run fails if a hint of the phase is not granted or if the figure is below 0.5, the required rate of one lookup or hint per two cycles when each writes the filter.
+
+The fourth phase has no bound. A hint that runs a round writes the filter only at its last ack, and its invalidation acks, grant ack and release ack are internal operations that take issue slots and egress flits of their own. No other lookup touches the phase's lines, so every release in it is sent by a timer, and the run fails if the releases do not equal the grants that were not claimed. From release 1.1 the bench also holds ``EXPIRIES`` to that count.
