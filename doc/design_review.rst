@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. A second reading added six cases (S1 to S6), and the Murphi models found five more (M1 to M5). The table gives each failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument, and the models are those that ``make model`` runs.
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. A second reading added six cases (S1 to S6), and the Murphi models found five more (M1 to M5). The plan for release 1.1.1, which adds the hint phases to the sustained workload, was read the same way against the locked limits and gave two more (P1 and P2). The table gives each failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument, and the models are those that ``make model`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +143,13 @@ The plan was reviewed before design work by reading it against the requirements 
      - serious
      - Rule 6 counts the operations in flight for internal operations too.
      - pipeline model; bench ``flow``
+   * - P1
+     - Counting hints and the lookups mixed with them, an even mix of a hint granted at once and claimed (hint, grant ack and claim, three issue slots and two filter writes), a hint that runs a round (four slots, one write) and a hint whose grant expires (four slots, one write) gave 4 writes in 11 cycles, 0.36 per cycle on correct RTL against the bar of 0.5, and filler lookups decided the verdict.
+     - serious
+     - The bar applies only to a workload phase of hints to lines that no other core holds, each claimed, whose ceiling is about 0.67. Hints with rounds and expiries run in a second phase whose figure has no bound.
+     - bench ``workload`` (``hint_phase_ops_per_cycle`` and ``hints_per_cycle``); the locked goal on ``bench_hint_phase_ops_per_cycle``
+   * - P2
+     - Both sign-off configurations include the locked limits, so the new goal failed in every configuration whose bench did not print the figure, release 1.1's among them.
+     - serious
+     - The goal stays in the locked limits, and the phases are in tb/, the one bench that every configuration runs (release 1.1's is tb/ with its patch), so every configuration prints the figure.
+     - bench ``workload`` in the sign-off runs of both configurations (run bench_r01)
