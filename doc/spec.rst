@@ -587,7 +587,7 @@ The testbench's workload run (``+test=workload``) measures the throughput that t
      - ``hint_phase_ops_per_cycle``, at least 0.5
      - grants plus LLC results with the claimed bit set
    * - hints with rounds and expiries
-     - hints to 12 lines that other cores hold, so that each runs an invalidation round and is granted at its last ack, with ``TIMEOUT`` at 64; two grants in three are claimed and the third is left to expire, and a read or LLC drop to the 48 lines is mixed in every third cycle
+     - hints to 12 lines that other cores hold, so that each runs an invalidation round and is granted at its last ack, with ``TIMEOUT`` at 64; two grants in three are claimed and the third is left to expire, and a read that adds a sharer to one of the 48 lines is offered every third cycle and an LLC drop every sixth
      - ``hints_per_cycle``, no bound
      - grants
 
