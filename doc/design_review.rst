@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. A second reading added six cases (S1 to S6), and the Murphi models found five more (M1 to M5). The plan for release 1.1.1, which adds the hint phases to the sustained workload, was read the same way against the locked limits and gave two more (P1 and P2). The table gives each failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument, and the models are those that ``make model`` runs.
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. A second reading added six cases (S1 to S6), and the Murphi models found five more (M1 to M5). The plan for the releases after 1.1 was read the same way against the requirements and the locked limits and gave five more: P1 and P2 for release 1.1.1, which adds the hint phases to the sustained workload, P3 for release 1.2.1's saturation flag, and P4 and P5 for release 1.2's spare gates. The table gives each failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument, and the models are those that ``make model`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +153,18 @@ The plan was reviewed before design work by reading it against the requirements 
      - serious
      - The goal stays in the locked limits, and the phases are in tb/, the one bench that every configuration runs (release 1.1's is tb/ with its patch), so every configuration prints the figure.
      - bench ``workload`` in the sign-off runs of both configurations (run bench_r01)
+   * - P3
+     - A saturation bit compared on the EXPIRIES counter's flops read 0xFFFF for a cycle after a clearing write, while a read of ``EXPIRIES`` in the same transfer already returned 0, and lagged the same way after the last expiry.
+     - serious
+     - ``EXPIRIES_SAT`` is the AND of the counter's next value, the value that ``EXPIRIES`` returns.
+     - release 1.2.1's bench (``+test=basic,expiries``: the bit beside ``EXPIRIES`` around the last expiry, in saturation, in the data phase of a clearing write and after reset; a flop compare fails it); equiv and rtl on release 1.2.1
+   * - P4
+     - A spare flop with its clock tied low could not shift, which breaks the requirement that every flop is on a chain, and one clocked from a leaf would load the tree where the port registers have 4.4 ps of their window left.
+     - serious
+     - The spare groups hold no flop; a later fix that needs state is a placement ECO.
+     - ``make spares_signoff`` and ``make metal_signoff`` (scan chains and scan shift on both databases)
+   * - P5
+     - 15 spare gates in each of 100 groups made 1,500 cells, not the 1,200 of the plan.
+     - minor
+     - About 80 groups of 15 gates and a tie cell on a grid of about 20 um, about 1,280 cells.
+     - goal ``cells_added`` of release 1.2 (exactly 1,264: 79 groups of 16 cells)

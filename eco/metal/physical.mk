@@ -36,18 +36,19 @@ $(METAL_BUILD)/patch/placed.odb: $(METAL_BUILD)/patch/inputs.sha $(METAL_START)
 
 metal_patch: $(METAL_BUILD)/patch/placed.odb
 
-# The start wires of every other net, as fixed wiring for the router; the
-# route stage's input hash covers eco/hold_wires.py
+# The start wires of every other net, as fixed wiring for the router, each
+# segment on its own layer (eco/def_routing.py); the route stage's input
+# hash covers the scripts
 $(METAL_BUILD)/patch/hold.tcl: $(METAL_BUILD)/patch/placed.odb $(METAL_BUILD)/route/inputs.sha
 	set -eo pipefail; printf 'read_db %s\nwrite_def %s\n' $< $(@D)/placed.def > $(@D)/write_def.tcl; \
 	openroad -no_init -threads 2 -exit $(@D)/write_def.tcl > $(@D)/write_def.log 2>&1; \
-	python3 eco/hold_wires.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(@D)/placed.def \
+	python3 eco/hold_routed.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(@D)/placed.def \
 		$(@D)/changed_nets.txt $@.new; \
 	mv $@.new $@
 
 # Route of the changed nets, in the rounds of release 1.1's route stage
 $(METAL_BUILD)/route/inputs.sha: $(METAL_BUILD)/patch/inputs.sha flow_force
-	$(call input_hash,$(METAL_BUILD)/patch/inputs.sha eco/hold_wires.py eco/copy_wires.py eco/route_patch.tcl eco/wire_encoder.tcl eco/check_route.tcl eco/mend_corners.py eco/mend_corners.tcl eco/route_rounds.sh,metal $(ECO_ROUTE_ROUNDS))
+	$(call input_hash,$(METAL_BUILD)/patch/inputs.sha eco/hold_wires.py eco/hold_routed.py eco/def_routing.py eco/copy_wires.py eco/route_patch.tcl eco/wire_encoder.tcl eco/check_route.tcl eco/mend_corners.py eco/mend_corners.tcl eco/route_rounds.sh,metal $(ECO_ROUTE_ROUNDS))
 
 $(METAL_BUILD)/route/routed.odb: $(METAL_BUILD)/route/inputs.sha $(METAL_BUILD)/patch/hold.tcl
 	$(FLOW_RUN) rm -rf $@ $(@D)/round* $(@D)/mend*; CONSTRAINTS_DIR=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME) \

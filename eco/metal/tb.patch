@@ -22,7 +22,7 @@ diff -ruN a/tb/kilgore_rfo_tb.sv b/tb/kilgore_rfo_tb.sv
  
    localparam int SWEEP_CYCLES = 512;
    localparam int LLC_SLOTS = 8;
-@@ -1081,6 +1081,7 @@
+@@ -1082,6 +1082,7 @@
    `include "rfo_tests_ecc.svh"
    `include "rfo_tests_bist.svh"
    `include "rfo_tests_expiry.svh"

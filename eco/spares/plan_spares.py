@@ -17,7 +17,8 @@ import sys
 import numpy
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-from hold_wires import nets_section, read_widths, rule_widths, shapes  # noqa: E402
+from def_routing import read_via_layers, shapes  # noqa: E402
+from hold_wires import nets_section, read_widths, rule_widths  # noqa: E402
 
 # Sites kept free beside every cell, as the flow's placement padding does on both neighbours
 CLEARANCE = 2
@@ -73,9 +74,10 @@ def read_geometry(path):
     return geometry
 
 
-def read_wires(def_path, lef_widths):
+def read_wires(lef_path, def_path, lef_widths):
     """M1 and M2 rectangles and V1 vias of every signal net, by net."""
     rules = rule_widths(def_path)
+    via_layers = read_via_layers(lef_path, def_path, list(lef_widths))
     wires = []
     for statement in nets_section(def_path):
         match = re.match(r"- (\S+)", statement)
@@ -88,10 +90,10 @@ def read_wires(def_path, lef_widths):
             continue
         rule_match = re.search(r"\+ NONDEFAULTRULE (\S+)", statement)
         rule = rules.get(rule_match.group(1)) if rule_match else None
-        for shape in shapes(match.group(1), routed.group(1), lef_widths, rule):
+        for shape in shapes(match.group(1), routed.group(1), lef_widths, rule, via_layers):
             if shape[0] == "rect" and shape[1] in ("M1", "M2"):
                 wires.append((match.group(1), shape[2:]))
-            elif shape[0] == "via" and shape[1].startswith("VIA12"):
+            elif shape[0] == "via" and via_layers[shape[1]] == ("M1", "M2"):
                 x, y = shape[2], shape[3]
                 wires.append((match.group(1), (x - 20, y - 20, x + 20, y + 20)))
     return wires
@@ -156,7 +158,7 @@ def main():
         say(f"the narrowest gap between start cells is {min(gaps)} sites; spares keep {CLEARANCE}")
 
     # Wires over the rows, by row: net, first and last site covered
-    wires = read_wires(def_path, read_widths(lef_path))
+    wires = read_wires(lef_path, def_path, read_widths(lef_path))
     say(f"read {len(wires)} M1 and M2 shapes of signal nets, {len(tight)} nets are tight")
     row_wires = [[] for _ in rows]
     ys = numpy.array([row["y"] for row in rows])

@@ -13,30 +13,31 @@ SPARES_STAGE = CONSTRAINTS_DIR=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME) SPAR
 	openroad -no_init -threads $(ECO_THREADS) -exit
 
 .PHONY: spares spares_place spares_route spares_final spares_gds spares_scan spares_signoff \
-	spares_scan_shift spares_four_state spares_check_targets spares_pictures
+	spares_scan_shift spares_four_state spares_check_targets spares_pictures spares_table
 
 # Spare groups placed among the locked start cells, tie nets guided
 $(SPARES_BUILD)/place/inputs.sha: $(ECO_BUILD)/final/inputs.sha flow_force
-	$(call input_hash,$(ECO_BUILD)/final/inputs.sha eco/spares/place_spares.tcl eco/spares/plan_spares.py eco/hold_wires.py flow/load.tcl $(FLOW_SDC),spares $(SPARES_PITCH) $(SPARES_SETUP_MARGIN) $(SPARES_HOLD_MARGIN))
+	$(call input_hash,$(ECO_BUILD)/final/inputs.sha eco/spares/place_spares.tcl eco/spares/plan_spares.py eco/def_routing.py eco/hold_wires.py flow/load.tcl $(FLOW_SDC),spares $(SPARES_PITCH) $(SPARES_SETUP_MARGIN) $(SPARES_HOLD_MARGIN))
 
 $(SPARES_BUILD)/place/placed.odb: $(SPARES_BUILD)/place/inputs.sha $(SPARES_START)
 	$(FLOW_RUN) rm -f $@; $(SPARES_STAGE) eco/spares/place_spares.tcl 2>&1 | tee $(@D)/place.log $(FLOW_TIME)
 
 spares_place: $(SPARES_BUILD)/place/placed.odb
 
-# The start wires of every other net, as fixed wiring for the router; the
-# route stage's input hash covers eco/hold_wires.py
+# The start wires of every other net, as fixed wiring for the router, each
+# segment on its own layer (eco/def_routing.py); the route stage's input
+# hash covers the scripts
 $(SPARES_BUILD)/place/hold.tcl: $(SPARES_BUILD)/place/placed.odb $(SPARES_BUILD)/route/inputs.sha
 	set -eo pipefail; printf 'read_db %s\nwrite_def %s\n' $< $(@D)/placed.def > $(@D)/write_def.tcl; \
 	openroad -no_init -threads 2 -exit $(@D)/write_def.tcl > $(@D)/write_def.log 2>&1; \
-	python3 eco/hold_wires.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(@D)/placed.def \
+	python3 eco/hold_routed.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(@D)/placed.def \
 		$(@D)/changed_nets.txt $@.new; \
 	mv $@.new $@
 
 # Route of the tie nets and the start nets that cross the spares, in the
 # rounds of release 1.1's route stage
 $(SPARES_BUILD)/route/inputs.sha: $(SPARES_BUILD)/place/inputs.sha flow_force
-	$(call input_hash,$(SPARES_BUILD)/place/inputs.sha eco/hold_wires.py eco/copy_wires.py eco/route_patch.tcl eco/wire_encoder.tcl eco/check_route.tcl eco/mend_corners.py eco/mend_corners.tcl eco/route_rounds.sh,spares $(ECO_ROUTE_ROUNDS))
+	$(call input_hash,$(SPARES_BUILD)/place/inputs.sha eco/hold_wires.py eco/hold_routed.py eco/def_routing.py eco/copy_wires.py eco/route_patch.tcl eco/wire_encoder.tcl eco/check_route.tcl eco/mend_corners.py eco/mend_corners.tcl eco/route_rounds.sh,spares $(ECO_ROUTE_ROUNDS))
 
 $(SPARES_BUILD)/route/routed.odb: $(SPARES_BUILD)/route/inputs.sha $(SPARES_BUILD)/place/hold.tcl
 	$(FLOW_RUN) rm -rf $@ $(@D)/round* $(@D)/mend*; CONSTRAINTS_DIR=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME) \
@@ -121,3 +122,7 @@ spares_pictures:
 	$(PICTURE_PYTHON) scripts/picture_placement.py --run $(RUN) --cells $(SPARES_PICTURE_WORK)/cells.tsv \
 		--database $(SPARES_BUILD)/final/kilgore_rfo.odb --mark $(SPARES_PICTURE_WORK)/added_cells.txt \
 		--marked "spare gates and tie cells (release 1.2)" --png runs/$(RUN)_spare_groups.png
+
+# The table of the groups in the integration notes
+spares_table: $(SPARES_BUILD)/final/kilgore_rfo.odb
+	python3 eco/spares/group_table.py $(SPARES_BUILD)/final/kilgore_rfo.def doc/spare_groups.rst
