@@ -207,7 +207,7 @@ foreach inst $used {
   $inst setDoNotTouch 1
 }
 dict for {name net} $changed_nets {
-  if {[string match spare_*_tie $name]} {
+  if {[string match spare_*_low $name]} {
     $net setDoNotTouch 1
   }
 }

@@ -146,7 +146,8 @@ foreach line [split [string trim [read $file]] \n] {
   lappend new_insts $inst
   dict set planned $name [list $x $y]
   if {![dict exists $tie_nets $group]} {
-    dict set tie_nets $group [odb::dbNet_create $block ${group}_tie]
+    # The net takes "low", since the tie cell already has the name ${group}_tie
+    dict set tie_nets $group [odb::dbNet_create $block ${group}_low]
   }
 }
 close $file
@@ -202,7 +203,7 @@ say "placed the spares, [llength $locked] start cells locked"
 
 # Guide the tie nets alone, so that the detailed router routes them among the start wires
 foreach net [$block getNets] {
-  if {![dict exists $tie_nets [regsub {_tie$} [$net getName] ""]] || ![string match spare_*_tie [$net getName]]} {
+  if {![dict exists $tie_nets [regsub {_low$} [$net getName] ""]] || ![string match spare_*_low [$net getName]]} {
     $net clearGuides
   }
 }
