@@ -77,6 +77,26 @@ foreach {what net} [list "read-data bit 4" $status_data "read-data bit 0" $id_da
   say "$what: [$net getName]"
 }
 
+# Time the two read-data flops on placement estimates, before and after the
+# change; sign-off times the routed wires
+proc report_read_flops {when} {
+  global status_flop id_flop
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach {what flop} [list "STATUS bit 4" $status_flop "ID bit 0" $id_flop] {
+    set pin [get_pins "[$flop getName]/D"]
+    foreach {kind corner} {max slow min fast} {
+      set path [lindex [find_timing_paths -path_delay $kind -to $pin -corner $corner] 0]
+      if {$path ne ""} {
+        say [format "%s, %s %s at the %s corner: %.1f ps (estimate) from %s" $when $what \
+          [dict get {max setup min hold} $kind] $corner [get_property $path slack] \
+          [get_full_name [get_property $path startpoint]]]
+      }
+    }
+  }
+}
+report_read_flops before
+
 # Spare gates by kind, each with its group's tie net
 set spares [dict create]
 foreach inst [$block getInsts] {
@@ -221,20 +241,8 @@ foreach inst $used {
 }
 say "[llength $used] spare gates used, [dict size $changed_nets] nets changed"
 
-# Time the new paths on placement estimates for the changed nets
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-foreach {what flop} [list "STATUS bit 4" $status_flop "ID bit 0" $id_flop] {
-  set pin [get_pins "[$flop getName]/D"]
-  foreach {kind corner} {max slow min fast} {
-    set path [lindex [find_timing_paths -path_delay $kind -to $pin -corner $corner] 0]
-    if {$path ne ""} {
-      say [format "%s %s at the %s corner: %.1f ps (estimate) from %s" $what [dict get {max setup min hold} $kind] \
-        $corner [get_property $path slack] [get_full_name [get_property $path startpoint]]]
-    }
-  }
-}
-
+# Time the read-data flops again, on the same estimates
+report_read_flops after
 # Take the wires off every changed net and keep the guides of those nets
 # alone, so that the detailed router routes them among the start wires
 foreach net [dict values $changed_nets] {

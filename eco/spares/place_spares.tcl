@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 set flow_input $::env(SPARES_START)
 set eco_dir $::env(ECO_DIR)
 set pitch_um $::env(SPARES_PITCH)
+set tight_file $::env(SPARES_TIGHT)
 source flow/load.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -14,57 +15,6 @@ set started [clock seconds]
 proc say {line} {
   puts "spares: $line"
 }
-
-# Nets of the paths with little slack, timed on the routed wires'
-# extraction, which the spares keep clear of: a net that crosses a spare is
-# routed again, and two such nets cost release 1.1's worst path 2.6 ps
-# (run trace_r01)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_dir/start.spef
-read_spef $eco_dir/start.spef
-set_propagated_clock [all_clocks]
-set tight [dict create]
-foreach {kind corner margin} [list max slow $::env(SPARES_SETUP_MARGIN) min fast $::env(SPARES_HOLD_MARGIN)] {
-  set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max $margin]
-  set worst ""
-  set last ""
-  set unread 0
-  foreach path $paths {
-    if {[catch {get_property $path slack} slack]} {
-      incr unread
-      continue
-    }
-    set last $slack
-    if {$worst eq ""} { set worst $last }
-    foreach point [get_property $path points] {
-      if {[catch {get_property $point pin} pin] || [catch {get_nets -quiet -of_objects $pin} net]} {
-        incr unread
-        continue
-      }
-
-      # Ports give no net here
-      if {$net ne "" && $net ne "NULL"} {
-        dict set tight [get_full_name $net] 1
-      }
-    }
-  }
-  if {![llength $paths]} {
-    utl::error FLW 1206 "no $kind path at the $corner corner has less than $margin ps of slack"
-  }
-  say [format "%d %s paths at the %s corner under %s ps, slack %.1f to %.1f ps, %d points unread" [llength $paths] \
-    $kind $corner $margin $worst $last $unread]
-  if {$unread > 0} {
-    utl::error FLW 1205 "$unread points of the $kind paths could not be read"
-  }
-}
-set file [open $eco_dir/tight_nets.txt w]
-foreach name [lsort [dict keys $tight]] {
-  puts $file $name
-}
-close $file
-say "[dict size $tight] nets lie on those paths"
 
 # Take out the fill, and open the incremental global route before any edit
 remove_fillers
@@ -126,7 +76,7 @@ foreach {kind master_name} $kinds {
 close $file
 write_def $eco_dir/start.def
 exec python3 eco/spares/plan_spares.py $platform/lef/asap7_tech_1x_201209.lef $eco_dir/geometry.txt $eco_dir/kinds.txt $eco_dir/start.def \
-  $eco_dir/tight_nets.txt $pitch_um $eco_dir/plan.txt >@ stdout 2>@ stderr
+  $tight_file $pitch_um $eco_dir/plan.txt >@ stdout 2>@ stderr
 
 # Create the groups: every input on the group's tie cell, outputs open
 set new_insts {}

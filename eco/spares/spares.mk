@@ -9,18 +9,20 @@ SPARES_PITCH := 19
 SPARES_SETUP_MARGIN := 30
 SPARES_HOLD_MARGIN := 15
 SPARES_STAGE = CONSTRAINTS_DIR=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME) SPARES_START=$(SPARES_START) \
-	SPARES_PITCH=$(SPARES_PITCH) SPARES_SETUP_MARGIN=$(SPARES_SETUP_MARGIN) SPARES_HOLD_MARGIN=$(SPARES_HOLD_MARGIN) ECO_DIR=$(@D) \
-	openroad -no_init -threads $(ECO_THREADS) -exit
+	SPARES_PITCH=$(SPARES_PITCH) SPARES_SETUP_MARGIN=$(SPARES_SETUP_MARGIN) SPARES_HOLD_MARGIN=$(SPARES_HOLD_MARGIN) \
+	SPARES_TIGHT=$(@D)/tight_nets.txt ECO_DIR=$(@D) openroad -no_init -threads $(ECO_THREADS) -exit
 
 .PHONY: spares spares_place spares_route spares_final spares_gds spares_scan spares_signoff \
 	spares_scan_shift spares_four_state spares_check_targets spares_pictures spares_table
 
-# Spare groups placed among the locked start cells, tie nets guided
+# The nets of the tight paths, timed in a session of their own, then the
+# spare groups placed among the locked start cells, tie nets guided
 $(SPARES_BUILD)/place/inputs.sha: $(ECO_BUILD)/final/inputs.sha flow_force
-	$(call input_hash,$(ECO_BUILD)/final/inputs.sha eco/spares/place_spares.tcl eco/spares/plan_spares.py eco/def_routing.py eco/hold_wires.py flow/load.tcl $(FLOW_SDC),spares $(SPARES_PITCH) $(SPARES_SETUP_MARGIN) $(SPARES_HOLD_MARGIN))
+	$(call input_hash,$(ECO_BUILD)/final/inputs.sha eco/spares/tight_nets.tcl eco/spares/place_spares.tcl eco/spares/plan_spares.py eco/def_routing.py eco/hold_wires.py flow/load.tcl $(FLOW_SDC),spares $(SPARES_PITCH) $(SPARES_SETUP_MARGIN) $(SPARES_HOLD_MARGIN))
 
 $(SPARES_BUILD)/place/placed.odb: $(SPARES_BUILD)/place/inputs.sha $(SPARES_START)
-	$(FLOW_RUN) rm -f $@; $(SPARES_STAGE) eco/spares/place_spares.tcl 2>&1 | tee $(@D)/place.log $(FLOW_TIME)
+	$(FLOW_RUN) rm -f $@ $(@D)/tight_nets.txt; $(SPARES_STAGE) eco/spares/tight_nets.tcl 2>&1 | tee $(@D)/tight.log; \
+	$(SPARES_STAGE) eco/spares/place_spares.tcl 2>&1 | tee $(@D)/place.log $(FLOW_TIME)
 
 spares_place: $(SPARES_BUILD)/place/placed.odb
 
