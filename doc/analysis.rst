@@ -360,13 +360,16 @@ The RD registers counted here are those of the filter, the tracker match and the
 Power
 =====
 
-The sign-off's power check ran the bench's ``+test=workload`` run on the final netlist with extracted parasitics at TT, in functional mode, and annotated the activity of all 285,495 pins. The run lasts 2,733 cycles at 1.25 ns (3,417.5 ns). It holds the reset and the initialisation sweep (the ports open at cycle 519), a phase of clean lookups from cycle 991, and a phase of writing lookups from cycle 1,853. Power is averaged over the whole run, and glitches are not counted::
+The power figures are those of release 1.1's final database with release 1.1.1's workload (run power_r01: ``signoff run signoff/kilgore_rfo_eco.toml --only power,ir`` with an output folder of its own). The sign-off's power check ran the bench's ``+test=workload`` run on the final netlist with extracted parasitics at TT, in functional mode, and annotated the activity of all 285,979 pins. The run lasts 4,824 cycles at 1.25 ns (6,031.2 ns). It holds the reset and the initialisation sweep (the ports open at cycle 519), a phase of clean lookups from cycle 991, a phase of writing lookups from cycle 1,853, a phase of hints that write the filter, each granted and claimed, from cycle 2,902, and a phase of hints with invalidation rounds and expiries from cycle 3,876. Power is averaged over the whole run, and glitches are not counted::
 
-   workload: 2733 cycles of clk at 1250 ps, 3417.5 ns
+   workload: 4824 cycles of clk at 1250 ps, 6031.2 ns
      cycle 991: clean lookups
      FIGURE clean_lookups_per_cycle 1.000
      cycle 1853: writing lookups
      FIGURE writing_lookups_per_cycle 0.850
+     FIGURE hint_phase_ops_per_cycle 0.643
+     cycle 4814: 122 hints granted after their rounds, 78 claimed, 44 expired (0 of them before their store miss)
+     FIGURE hints_per_cycle 0.148
 
 .. list-table::
    :header-rows: 1
@@ -374,31 +377,40 @@ The sign-off's power check ran the bench's ``+test=workload`` run on the final n
    * - Part
      - Power
      - Share
+     - Before the hint phases
    * - macros
+     - 83.09 mW
+     - 80.7%
      - 83.06 mW
-     - 81.6%
    * - clock tree
+     - 7.94 mW
+     - 7.7%
      - 7.93 mW
-     - 7.8%
    * - registers
+     - 7.57 mW
+     - 7.4%
      - 7.48 mW
-     - 7.3%
    * - combinational logic
+     - 4.34 mW
+     - 4.2%
      - 3.37 mW
-     - 3.3%
    * - block
+     - 102.9 mW
+     -
      - 101.8 mW
-     -
    * - 24 instances on the die
-     - 2.44 W
+     - 2.47 W
      -
+     - 2.44 W
 
-The macro figure is an estimate and hides the macros' activity. It is the kit's Liberty figure of about 2.29 mW for each macro (4.43 mW for the two-port hint queue), which the models charge whether the macro is accessed or not, plus the requirements' 2.0 mW for each 256x64 macro and 0.8 mW for each smaller one, which the sign-off limits add as ``power.macro_mw``. So 35.2 of the 83.1 mW are the requirements' estimates and 47.9 mW are Liberty's. In the workload the filter macros' enables are high for 36% to 57% of the time, and 7.51 macros are enabled in an average cycle. The hint queue and the tracker payload were never enabled, because the workload holds reads, LLC queries and LLC drops, with no hint or store. The cells alone (clock tree, registers and logic) take 18.8 mW. The die figure is 24 times the block's and does not include any wiring or logic outside the slices.
+The last column is release 1.0's database with the two phases of lookups alone (run signoff_r06); release 1.1's database gave 101.9 mW on that workload (run signoff_r08). The hints, grant acks and claims bring the tracker's cells from 1.35 to 1.53 mW and the filter's from 3.42 to 3.90 mW, against the same database in run signoff_r08.
+
+The macro figure is an estimate and hides the macros' activity. It is the kit's Liberty figure of about 2.29 mW for each macro (4.44 mW for the two-port hint queue), which the models charge whether the macro is accessed or not, plus the requirements' 2.0 mW for each 256x64 macro and 0.8 mW for each smaller one, which the sign-off limits add as ``power.macro_mw``. So 35.2 of the 83.1 mW are the requirements' estimates and 47.9 mW are Liberty's. In the workload the filter macros' enables are high for 31% to 54% of the time, and 6.95 macros are enabled in an average cycle. The hint queue's enable is high for 4.8% of the time and the tracker payload's for 10.5%, with their write enables high for 8.0% each; before the hint phases neither was ever enabled. The cells alone (clock tree, registers and logic) take 19.9 mW. The die figure is 24 times the block's and does not include any wiring or logic outside the slices.
 
 Static IR drop
 ==============
 
-The sign-off's IR check solved each rail statically at the power above, with the supplies fed over the 12 pin straps of each rail on M9.
+The sign-off's IR check solved each rail statically at the power above (run power_r01), with the supplies fed over the 12 pin straps of each rail on M9.
 
 .. list-table::
    :header-rows: 1
@@ -412,12 +424,12 @@ The sign-off's IR check solved each rail statically at the power above, with the
      - 13.0 mV
      - 1.86%
      - the hint queue macro, at (33.0, 154.3)
-     - 1.26 mV
+     - 1.29 mV
    * - ``VSS``
      - 15.9 mV
      - 2.28%
      - the tracker payload macro, at (28.5, 4.3)
-     - 1.27 mV
+     - 1.31 mV
 
 Both rails are within the limit of 2.5%. The two worst nodes are the westmost macros of the north and the south row. Among standard cells the worst drop is 7.3 mV on ``VDD`` and 7.9 mV on ``VSS``, both in macro clock buffers at the north edge, in the channels between the two macros of way 0 and of way 2 in the north row::
 
@@ -426,7 +438,7 @@ Both rails are within the limit of 2.5%. The two worst nodes are the westmost ma
       12.63 mV  (  33.02,  154.32)  u_hint_queue/storage/g_64x64.u_macro
        7.94 mV  ( 157.84,  169.29)  clkbuf_macro_2
 
-The analysis gave each macro its Liberty figure plus the requirements' estimate, as in the power section: 4.29 mW for each 256x64 macro, 3.09 mW for each 256x32 macro, 5.23 mW for the hint queue and 3.08 mW for the tracker payload, 83.06 mW in all. That is more than the 2.0 mW and 0.8 mW that the requirements give for IR analysis, so the drops above are pessimistic estimates.
+The analysis gave each macro its Liberty figure plus the requirements' estimate, as in the power section: 4.29 mW for each 256x64 macro, 3.09 mW for each 256x32 macro, 5.24 mW for the hint queue and 3.09 mW for the tracker payload, 83.09 mW in all. The worst drops are those of run signoff_r06 on release 1.0's workload to within 0.05 mV. That is more than the 2.0 mW and 0.8 mW that the requirements give for IR analysis, so the drops above are pessimistic estimates.
 
 Memory BIST
 ===========

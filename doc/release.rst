@@ -2,6 +2,16 @@
 kilgore_rfo release notes
 ==========================
 
+Release 1.1.1
+=============
+
+Release 1.1.1 measures the hint half of the throughput target. It changes the testbench and the documents only; the RTL, the scripts and the layout are release 1.1's, and release 1.1's final database is its database. Its design is commit d0e8eca, where the hint phases join the bench; later commits add its power run and these notes.
+
+* The workload run (``+test=workload``) gains two phases after the writing lookups, in tb/, which every configuration runs (release 1.1's bench is tb/ with eco/tb.patch, refreshed for it). The first sends hints from all 24 cores to lines that no other core holds, each acked and claimed by its core's store miss, and prints ``FIGURE hint_phase_ops_per_cycle``: the grants and claiming results per cycle over cycles 100 to 700 of the phase. The second sends hints to lines that other cores hold, so that each runs an invalidation round, leaves a third of its grants to expire under ``TIMEOUT`` 64 and mixes in writing lookups, and prints ``FIGURE hints_per_cycle``, which has no bar. The reference model checks every grant, claim, release and expiry, and release 1.1's bench holds ``EXPIRIES`` to the phase's expiries. "kilgore_rfo specification" defines the phases and figures in its verification section.
+* The locked limits hold a goal of at least 0.5 on ``bench_hint_phase_ops_per_cycle``, and the project's copy follows them.
+* Figures (run bench_r01, and CI): ``hint_phase_ops_per_cycle`` 0.643 on both configurations (ceiling about 0.67), ``hints_per_cycle`` 0.148, and the clean and writing lookups unchanged at 1.000 and 0.850. The second phase's 44 expiries on release 1.1's configuration are what ``EXPIRIES`` reads. A scratch copy of the RTL that holds each hint two cycles in issue gave 0.497 and failed the run. Coverage and the mutant scores are unchanged.
+* Power and IR drop with the new workload on release 1.1's database (run power_r01): 102.9 mW at TT (101.9 mW on the old workload), the hint queue enabled 4.8% and the tracker payload 10.5% of the time, and 2.28% of drop on ``VSS`` and 1.86% on ``VDD``, as before. "kilgore_rfo analysis" gives the split.
+
 Release 1.1
 ===========
 
