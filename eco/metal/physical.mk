@@ -47,13 +47,14 @@ $(METAL_BUILD)/patch/hold.tcl: $(METAL_BUILD)/patch/placed.odb $(METAL_BUILD)/ro
 	mv $@.new $@
 
 # Route of the changed nets, in the rounds of release 1.1's route stage
+METAL_ROUTE_ROUNDS := 3
 $(METAL_BUILD)/route/inputs.sha: $(METAL_BUILD)/patch/inputs.sha flow_force
-	$(call input_hash,$(METAL_BUILD)/patch/inputs.sha eco/hold_wires.py eco/hold_routed.py eco/def_routing.py eco/copy_wires.py eco/route_patch.tcl eco/wire_encoder.tcl eco/check_route.tcl eco/mend_corners.py eco/mend_corners.tcl eco/route_rounds.sh,metal $(ECO_ROUTE_ROUNDS))
+	$(call input_hash,$(METAL_BUILD)/patch/inputs.sha eco/hold_wires.py eco/hold_routed.py eco/def_routing.py eco/copy_wires.py eco/route_patch.tcl eco/wire_encoder.tcl eco/check_route.tcl eco/mend_corners.py eco/mend_corners.tcl eco/route_layers.sh,metal $(METAL_ROUTE_ROUNDS))
 
 $(METAL_BUILD)/route/routed.odb: $(METAL_BUILD)/route/inputs.sha $(METAL_BUILD)/patch/hold.tcl
 	$(FLOW_RUN) rm -rf $@ $(@D)/round* $(@D)/mend*; CONSTRAINTS_DIR=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME) \
-		sh eco/route_rounds.sh $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(METAL_BUILD)/patch $(@D) \
-		$(ECO_ROUTE_ROUNDS) $(ECO_THREADS) 2>&1 | tee $(@D)/route.log $(FLOW_TIME)
+		sh eco/route_layers.sh $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(METAL_BUILD)/patch $(@D) \
+		$(METAL_ROUTE_ROUNDS) $(ECO_THREADS) 2>&1 | tee $(@D)/route.log $(FLOW_TIME)
 
 metal_route: $(METAL_BUILD)/route/routed.odb
 

@@ -37,14 +37,16 @@ $(SPARES_BUILD)/place/hold.tcl: $(SPARES_BUILD)/place/placed.odb $(SPARES_BUILD)
 	mv $@.new $@
 
 # Route of the tie nets and the start nets that cross the spares, in the
-# rounds of release 1.1's route stage
+# rounds of release 1.1's route stage; a later round routes again both nets
+# of each marker that the router's checker leaves (run spares_r02)
+SPARES_ROUTE_ROUNDS := 3
 $(SPARES_BUILD)/route/inputs.sha: $(SPARES_BUILD)/place/inputs.sha flow_force
-	$(call input_hash,$(SPARES_BUILD)/place/inputs.sha eco/hold_wires.py eco/hold_routed.py eco/def_routing.py eco/copy_wires.py eco/route_patch.tcl eco/wire_encoder.tcl eco/check_route.tcl eco/mend_corners.py eco/mend_corners.tcl eco/route_rounds.sh,spares $(ECO_ROUTE_ROUNDS))
+	$(call input_hash,$(SPARES_BUILD)/place/inputs.sha eco/hold_wires.py eco/hold_routed.py eco/def_routing.py eco/copy_wires.py eco/route_patch.tcl eco/wire_encoder.tcl eco/check_route.tcl eco/mend_corners.py eco/mend_corners.tcl eco/route_layers.sh,spares $(SPARES_ROUTE_ROUNDS))
 
 $(SPARES_BUILD)/route/routed.odb: $(SPARES_BUILD)/route/inputs.sha $(SPARES_BUILD)/place/hold.tcl
 	$(FLOW_RUN) rm -rf $@ $(@D)/round* $(@D)/mend*; CONSTRAINTS_DIR=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME) \
-		sh eco/route_rounds.sh $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(SPARES_BUILD)/place $(@D) \
-		$(ECO_ROUTE_ROUNDS) $(ECO_THREADS) 2>&1 | tee $(@D)/route.log $(FLOW_TIME)
+		sh eco/route_layers.sh $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(SPARES_BUILD)/place $(@D) \
+		$(SPARES_ROUTE_ROUNDS) $(ECO_THREADS) 2>&1 | tee $(@D)/route.log $(FLOW_TIME)
 
 spares_route: $(SPARES_BUILD)/route/routed.odb
 
