@@ -481,3 +481,43 @@ Power, IR drop and sign-off
 On the ECO's final database (run signoff_r08) the block draws 101.9 mW on the bench's functional workload at TT (release 1.0: 101.8 mW), with the same split to 0.1 mW, and the static IR drop is unchanged: 15.9 mV (2.28%) on ``VSS`` at the tracker payload macro and 13 mV (1.86%) on ``VDD`` at the hint queue macro.
 
 Release 1.1 is judged by ``signoff run signoff/kilgore_rfo_eco.toml``, which ``make signoff`` runs after release 1.0's, with the own checks on the ECO's database. In run signoff_r08, a clean checkout, both releases gave ``SIGNOFF PASS`` (29 and 30 checks passed) and every own check passed on both databases; the release run on the ECO's configuration is run release_r02. Setup is met by 0.3 ps at SS and hold by 0.6 ps at FF in BIST mode (3.1 ps in functional mode), and no pin is over the slew limit. "kilgore_rfo release notes" gives the ECO's figures and what stayed frozen.
+
+Release 1.2
+===========
+
+Release 1.2 adds spare gates to release 1.1's final database, so that a later fix can be made in the metal layers alone. Nothing else changes: the RTL and the bench are release 1.1's, and the pins, the outline, the macros and every start cell keep their places and sizes.
+
+Spare groups
+------------
+
+The core is divided into 13 columns by 9 rows of boxes, 19.54 um by 18.81 um, built from the core area, the rows, the placement blockages and the macros' halos in the database. A box holds a group when at least 15% of its area lies in rows clear of macros and blockages, which gives 79 groups: in the logic band, in the collar strips and in the strips beside and between the macro rows. Each group sits at the free sites nearest the box's centre that cross the fewest start wires on M1 and M2, and crosses no wire of a net on a path with less than 30 ps of setup or 15 ps of hold slack. The groups span 1 to 3 um each, so every standard cell lies within about 20 um of one.
+
+.. list-table:: Cells of each group, all LVT
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Kind
+     - Cell
+   * - ``inv2``, ``inv4``
+     - INVx2, INVx4
+     - ``nand4``, ``nor4``
+     - NAND4xp75, NOR4xp75
+   * - ``buf2``, ``buf4``
+     - BUFx2, BUFx4
+     - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+   * - ``nand3``, ``nor3``
+     - NAND3x1, NOR3x1
+     - ``xor2``, ``tie``
+     - XOR2x2, TIELOx1
+
+A spare is named ``spare_<column>_<row>_<kind>``, and every input of a group is tied low by its tie cell through the net ``spare_<column>_<row>_low``. Outputs are left open. The spares and their tie nets are marked ``dont_touch``, so that no repair or buffering step uses them; clear the mark on the cells that a fix uses. The groups hold no flop: every flop must stay on the eight scan chains, and a spare flop on a clock leaf would load the tree. A fix that needs state is therefore a placement ECO, as release 1.1 was. The 1,264 spares add 0.36 points of utilisation and their leakage, and no switching power.
+
+.. include:: spare_groups.rst
+
+To use a spare in a metal-only fix, find it by name, move its inputs from the tie net to the logic nets and its output into the path, and route only the changed nets. eco/metal/patch_metal.tcl does this for release 1.2.1. runs/spares_r02_spare_groups.png shows the groups on the die.

@@ -39,7 +39,7 @@ Every stage is a script in eco/ on release 1.0's final database, which make rebu
 What stayed frozen
 ------------------
 
-The ECO's sign-off configuration (signoff/kilgore_rfo_eco.toml) holds the ECO's database to release 1.0's: the pins, their order, the outline and the placement of every start cell (check ``frozen``, 4 of 4), with goals on the ECO's own figures. In run signoff_r08: cells moved 0 and resized 0 (bounds 0), cells added 126 (bound 126: the 122 patch cells and the hold buffers), cells removed 0 (bound 0), nets rerouted 429 (bound 500; a route of the whole design reroutes some 84,000). The sign-off command counts 429 rerouted nets where the route stage lists 433 routed; the difference was not traced. Release 1.0's RTL and scripts are untouched, so ``make`` still rebuilds release 1.0's final database byte for byte at 12 threads, as run signoff_r08 did.
+The ECO's sign-off configuration (signoff/kilgore_rfo_eco.toml) holds the ECO's database to release 1.0's: the pins, their order, the outline and the placement of every start cell (check ``frozen``, 4 of 4), with goals on the ECO's own figures. In run signoff_r08: cells moved 0 and resized 0 (bounds 0), cells added 126 (bound 126: the 122 patch cells and the hold buffers), cells removed 0 (bound 0), nets rerouted 429 (bound 500; a route of the whole design reroutes some 84,000). The sign-off command counts 429 rerouted nets where the route stage lists 433 routed: the other four are released start nets that the router put back exactly as they were (run trace_r02). Release 1.0's RTL and scripts are untouched, so ``make`` still rebuilds release 1.0's final database byte for byte at 12 threads, as run signoff_r08 did.
 
 Verdicts
 --------
@@ -113,10 +113,11 @@ The large views' checksums are in eco/views/README.rst. The netlists and the sca
 Open and listed items
 ---------------------
 
-* Timing margins are thinner than release 1.0's: +0.3 ps of setup at SS (+3.5 ps in release 1.0), on a start path in the filter, and +0.6 ps of hold at FF in BIST mode. Both are met. Why that setup path lost 3.2 ps in the ECO was not traced.
+* Timing margins are thinner than release 1.0's: +0.3 ps of setup at SS (+3.5 ps in release 1.0), on a start path in the filter, and +0.6 ps of hold at FF in BIST mode. Both are met. The setup path lost 3.2 ps because two start nets of the filter's ``rd_op`` tree, released because their M2 wires crossed new cells, were routed again on longer ways, and a held neighbour gained coupling from the new wires (run trace_r01); the new flops' clock leaves are not on the path.
 * The route of the changed nets relies on a mend of the project's own (eco/mend_corners.py) for the corner spacing that the detailed router does not check against held wiring. The router's own checker and the sign-off command's routing and DRC checks find the mended database clean. The mend extends only rerouted nets' wires, by its construction, and never a held one.
 * The route stage's checker needs about 39 GB, so it does not fit beside release 1.0's detailed route (35 GB) on a 47 GB machine; run signoff_r07 stopped for that reason.
-* The rtl check failed once in run eco_r09 (464 registers differing, in units that the patch does not touch), on an earlier ECO database; it passed on the databases of runs eco_r10, eco_r12 and signoff_r08. Its cause in run eco_r09 was not traced.
+* The rtl check failed once in run eco_r09 (464 registers differing, in units that the patch does not touch), on an earlier ECO database; it passed on the databases of runs eco_r10, eco_r12 and signoff_r08. That run's check folder no longer exists. The check alone on a routed database that matches run eco_r09's record passes, so the failure belonged to that run's reading of the RTL (8,244 registers against 8,421), not to the design; why that reading differed is not known (run trace_r03).
+* The route stage's reading of DEF wiring (eco/hold_wires.py) puts every segment of a path on the path's first layer, so the router saw the held M3 to M7 segments of multi-layer paths on the wrong layer. The release's database passes the routing, DRC and LVS checks, and both readings count the same 249 start nets crossing the new cells, so it costs the release nothing that sign-off sees; the script is kept so that make rebuilds the database byte for byte, and later releases read the wiring through eco/def_routing.py (run spares_r01).
 * The sign-off command's 30 and 20 mutants of the patched RTL are drawn over all modules, and in run signoff_r08 none fell in the new counter or its read selection (one control mutant changed the resolve stage's expiry signal, and was caught). The new logic is tested by the bench's expiry cases, which fail on release 1.0's RTL, and by the equivalence and rtl checks, not by a mutant.
 * The new flops are all on chain 5, which is 18 flops longer than the others (1.76%, within 5%).
 * The AHB inputs need 83 ps more setup at the pins at SS than in release 1.0, through the ECO's read selection; the constraints' budget holds.

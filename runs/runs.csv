@@ -56,3 +56,9 @@ margins_r02_release_1_1,c6bab37 + eco/rtl.patch,timing margins (make eco_margins
 signoff_r08_clean_checkout,c6bab37,final (make signoff from a clean checkout; release 1.0),3.5,0,0.3,0,0,43002,10371,79897,18.2,make signoff --record in a fresh clone of 478789c (pulled to 84e26f0 and bc7b2a5 before the detailed route; no stage input changed) on 12 threads; final database byte-identical to signoff_r06 (4f29afd0); SIGNOFF PASS 29 passed (lock included); own checks pass; route 3878 s eco 5301 s; whole make signoff 21457 s
 signoff_r08_clean_checkout_eco,c6bab37 + eco/rtl.patch,final (make signoff from a clean checkout; release 1.1 ECO),0.3,0,0.6,0,0,43002,10388,80023,18.17,same make signoff; ECO on 8 threads (make eco eco_synth and make eco_views started by hand in the same clone beside it and found up to date); ECO database byte-identical to eco_r12 (d9c6a18a); route 1477 s with checker markers 88/1/0; SIGNOFF PASS 30 passed (frozen 4/4; goals 11/11: cells_moved 0 cells_resized 0 cells_added 126 cells_removed 0 nets_rerouted 429); own checks pass (chain 5 of 1043 flops; utilisation 53.14%); 101.9 mW; IR 2.28%
 release_r02,c6bab37 + eco/rtl.patch,signoff run --release on signoff_r08's ECO build,0.3,0,0.6,0,0,43002,10388,80023,18.17,signoff run signoff/kilgore_rfo_eco.toml --release -j 8 at bc7b2a5 on the ECO database and views of signoff_r08 in 2719 s; SIGNOFF PASS 31 passed (lock and record included; 16 recorded figures within tolerance); mutants 26 of 30 and 19 of 20
+bench_r01,c6bab37 (tb with the hint phases),bench (workload with hint phases; both configurations),,,,,,,,,,signoff run --only lock design bench coverage mutants on release 1.0's configuration and lock design bench coverage on release 1.1's; hint_phase_ops_per_cycle 0.643 on both (bar 0.5); hints_per_cycle 0.148; 41 and 44 expiries in the round phase; EXPIRIES reads 44; a scratch RTL holding each hint two cycles in issue gave 0.497 and BENCH FAIL; coverage and mutants unchanged (26 of 30; 19 of 20 in control)
+trace_r01_eco_setup_path,c6bab37 + eco/rtl.patch,analysis (worst setup path of releases 1.0 and 1.1 at SS),0.3,,,,,,,,,rd_op[17] to dc_difference[4][6]: +3.536 ps in 1.0 and +0.336 ps in 1.1 with sign-off's SPEF; data path +3.356 ps from two rerouted start nets of the rd_op tree (_10253_ +1.18 ps and _10255_ +1.45 ps) and coupling on a held one (_10254_ +0.76 ps); clock +0.16 ps in the path's favour; neither clock leaf gained an ECO flop
+trace_r02_rerouted_count,c6bab37 + eco/rtl.patch,analysis (rerouted nets of release 1.1 by DEF comparison),,,,,,,,,,the route stage's 433 are sign-off's 429 (126 new nets and 303 start nets with changed wiring) and four released start nets whose wires came back byte-identical (u_filter/_01485_ _02937_ _02978_ u_regs/_1187_)
+trace_r03_eco_r09_rtl,c6bab37 + eco/rtl.patch,analysis (rtl check of run eco_r09),,,,,,,,,,eco_r09's check folder is gone; only eco/place_patch.tcl changed before eco_r10; signoff --only rtl on a routed database matching eco_r09's record passes (8382 of 8421 registers; points.txt identical to signoff_r08's)
+power_r01,c6bab37 + eco/rtl.patch (bench with the hint phases),power and IR on release 1.1's final database,,,,,,,,,,signoff run signoff/kilgore_rfo_eco.toml --only power ir at d0e8eca; 4824-cycle workload; 102.93 mW at TT (101.9 before the hint phases); hint queue enabled 4.8% and tracker payload 10.5% of the run; IR 2.28% VSS 1.86% VDD; power 568 s ir 923 s
+spares_r01,c6bab37 + eco/rtl.patch,release 1.2 spares (place; route round 1; probe),,,,0,37662,,,81287,,planner fixes (row segments; tight nets timed without wires; the first-layer DEF reading: 943 crossing nets and DRT-0218 on 12 guides); with them 79 groups 1264 spares 161 crossing nets; route 2975 s with 57 markers after mends; routing probe 37662 markers on start wires (extract_parasitics had dropped the router's patches before the place stage wrote its database) and frozen stopped on a net named as a cell

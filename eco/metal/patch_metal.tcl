@@ -156,13 +156,17 @@ proc new_net {name} {
   return $net
 }
 
-# Clear dont_touch on a spare and its tie net, which blocks every reconnection
-proc free {inst} {
-  $inst setDoNotTouch 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$iterm getNet] setDoNotTouch 0
-    }
+# Clear dont_touch on every spare and tie net: it blocks every
+# reconnection, and the route stage cuts the pins of the held nets, the
+# other tie nets among them. The final stage marks them again.
+foreach kind [dict keys $spares] {
+  foreach inst [dict get $spares $kind] {
+    $inst setDoNotTouch 0
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^spare_\d+_\d+_low$} [$net getName]]} {
+    $net setDoNotTouch 0
   }
 }
 
@@ -171,7 +175,6 @@ set quarters {}
 for {set quarter 0} {$quarter < 4} {incr quarter} {
   set inputs [lrange $count_next [expr {4 * $quarter}] [expr {4 * $quarter + 3}]]
   set gate [take_spare nand4 [mean [lmap net $inputs {net_place $net}]]]
-  free $gate
   foreach pin {A B C D} net $inputs {
     hook $gate $pin $net
   }
@@ -180,7 +183,6 @@ for {set quarter 0} {$quarter < 4} {incr quarter} {
   lappend quarters [list $gate $output]
 }
 set sat_gate [take_spare nor4 [mean [concat [lmap item $quarters {centre [lindex $item 0]}] [list [centre $status_flop]]]]]
-free $sat_gate
 foreach pin {A B C D} item $quarters {
   hook $sat_gate $pin [lindex $item 1]
 }
@@ -189,19 +191,16 @@ hook $sat_gate Y $saturated
 
 # STATUS[4]: D4 = D4 | (read transfer & STATUS decode & saturated)
 set term_gate [take_spare nand3 [mean [list [centre $sat_gate] [centre $status_flop] [net_place $read_status]]]]
-free $term_gate
 hook $term_gate A $read_transfer
 hook $term_gate B $read_status
 hook $term_gate C $saturated
 set term_n [new_net u_regs/metal_status_term_n]
 hook $term_gate Y $term_n
 set status_inverter [take_spare inv2 [centre $status_flop]]
-free $status_inverter
 hook $status_inverter A $status_data
 set status_data_n [new_net u_regs/metal_status_data_n]
 hook $status_inverter Y $status_data_n
 set status_merge [take_spare nand2 [centre $status_flop]]
-free $status_merge
 hook $status_merge A $term_n
 hook $status_merge B $status_data_n
 set status_next [new_net u_regs/metal_hrdata_next\[4\]]
@@ -210,27 +209,16 @@ hook $status_flop D $status_next
 
 # ID bit 0: D0 = D0 | ID read, from the active-low ID decode
 set id_inverter [take_spare inv2 [centre $id_flop]]
-free $id_inverter
 hook $id_inverter A $id_data
 set id_data_n [new_net u_regs/metal_id_data_n]
 hook $id_inverter Y $id_data_n
 set id_merge [take_spare nand2 [centre $id_flop]]
-free $id_merge
 hook $id_merge A $read_id_n
 hook $id_merge B $id_data_n
 set id_next [new_net u_regs/metal_hrdata_next\[0\]]
 hook $id_merge Y $id_next
 hook $id_flop D $id_next
 
-# Keep the used spares and the tie nets from repair, as the other spares are
-foreach inst $used {
-  $inst setDoNotTouch 1
-}
-dict for {name net} $changed_nets {
-  if {[string match spare_*_low $name]} {
-    $net setDoNotTouch 1
-  }
-}
 foreach inst $used {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue

@@ -58,14 +58,17 @@ $(METAL_BUILD)/route/routed.odb: $(METAL_BUILD)/route/inputs.sha $(METAL_BUILD)/
 
 metal_route: $(METAL_BUILD)/route/routed.odb
 
-# The final database: every gap is already filled, so no cell moves
+# The final database, where every gap is already filled, so no cell
+# moves; the spares are marked dont_touch again
 $(METAL_BUILD)/final/inputs.sha: $(METAL_BUILD)/route/inputs.sha flow_force
-	$(call input_hash,$(METAL_BUILD)/route/inputs.sha eco/final_patch.tcl,metal)
+	$(call input_hash,$(METAL_BUILD)/route/inputs.sha eco/final_patch.tcl eco/spares/keep_spares.tcl,metal)
 
 $(METAL_BUILD)/final/kilgore_rfo.odb: $(METAL_BUILD)/final/inputs.sha $(METAL_BUILD)/route/routed.odb
 	$(FLOW_RUN) rm -f $@; CONSTRAINTS_DIR=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME) \
 		ECO_ROUTE_DIR=$(METAL_BUILD)/route ECO_DIR=$(@D) openroad -no_init -threads $(ECO_THREADS) -exit \
-		eco/final_patch.tcl 2>&1 | tee $(@D)/final.log $(FLOW_TIME)
+		eco/final_patch.tcl 2>&1 | tee $(@D)/final.log; \
+	ECO_DIR=$(@D) openroad -no_init -threads 2 -exit eco/spares/keep_spares.tcl 2>&1 | tee -a $(@D)/final.log \
+	$(FLOW_TIME)
 
 # Stream the GDS in the release's own synthesis folder
 $(METAL_BUILD)/final/kilgore_rfo.gds: ORFS_WORK = $(CURDIR)/$(METAL_BUILD)/orfs

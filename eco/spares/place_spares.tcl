@@ -115,14 +115,6 @@ foreach inst $new_insts {
   }
 }
 global_connect
-
-# Keep the spares and their tie nets from repair and buffering, once connected
-foreach inst $new_insts {
-  $inst setDoNotTouch 1
-}
-dict for {group net} $tie_nets {
-  $net setDoNotTouch 1
-}
 say "created [llength $new_insts] cells in [dict size $tie_nets] groups"
 
 # Legalise with every start cell locked; the planned places are legal, so

@@ -50,14 +50,16 @@ $(SPARES_BUILD)/route/routed.odb: $(SPARES_BUILD)/route/inputs.sha $(SPARES_BUIL
 
 spares_route: $(SPARES_BUILD)/route/routed.odb
 
-# Fill and the final database
+# Fill, the final database, and the spares marked dont_touch
 $(SPARES_BUILD)/final/inputs.sha: $(SPARES_BUILD)/route/inputs.sha flow_force
-	$(call input_hash,$(SPARES_BUILD)/route/inputs.sha eco/final_patch.tcl,spares)
+	$(call input_hash,$(SPARES_BUILD)/route/inputs.sha eco/final_patch.tcl eco/spares/keep_spares.tcl,spares)
 
 $(SPARES_BUILD)/final/kilgore_rfo.odb: $(SPARES_BUILD)/final/inputs.sha $(SPARES_BUILD)/route/routed.odb
 	$(FLOW_RUN) rm -f $@; CONSTRAINTS_DIR=$(CURDIR)/constraints FLOW_HOME=$(FLOW_HOME) \
 		ECO_ROUTE_DIR=$(SPARES_BUILD)/route ECO_DIR=$(@D) openroad -no_init -threads $(ECO_THREADS) -exit \
-		eco/final_patch.tcl 2>&1 | tee $(@D)/final.log $(FLOW_TIME)
+		eco/final_patch.tcl 2>&1 | tee $(@D)/final.log; \
+	ECO_DIR=$(@D) openroad -no_init -threads 2 -exit eco/spares/keep_spares.tcl 2>&1 | tee -a $(@D)/final.log \
+	$(FLOW_TIME)
 
 # Stream the GDS in a flow folder of its own
 $(SPARES_BUILD)/final/kilgore_rfo.gds: ORFS_WORK = $(CURDIR)/$(SPARES_BUILD)/orfs
