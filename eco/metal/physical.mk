@@ -47,7 +47,7 @@ $(METAL_BUILD)/patch/hold.tcl: $(METAL_BUILD)/patch/placed.odb $(METAL_BUILD)/ro
 	mv $@.new $@
 
 # Route of the changed nets, in the rounds of release 1.1's route stage
-METAL_ROUTE_ROUNDS := 3
+METAL_ROUTE_ROUNDS := 2
 $(METAL_BUILD)/route/inputs.sha: $(METAL_BUILD)/patch/inputs.sha flow_force
 	$(call input_hash,$(METAL_BUILD)/patch/inputs.sha eco/hold_wires.py eco/hold_routed.py eco/def_routing.py eco/copy_wires.py eco/route_patch.tcl eco/wire_encoder.tcl eco/check_route.tcl eco/mend_corners.py eco/mend_corners.tcl eco/route_layers.sh,metal $(METAL_ROUTE_ROUNDS))
 

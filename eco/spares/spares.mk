@@ -37,9 +37,10 @@ $(SPARES_BUILD)/place/hold.tcl: $(SPARES_BUILD)/place/placed.odb $(SPARES_BUILD)
 	mv $@.new $@
 
 # Route of the tie nets and the start nets that cross the spares, in the
-# rounds of release 1.1's route stage; a later round routes again both nets
-# of each marker that the router's checker leaves (run spares_r02)
-SPARES_ROUTE_ROUNDS := 3
+# rounds of release 1.1's route stage; round 2 routes again both nets
+# of each marker that the router's checker leaves (run spares_r02: 41
+# markers other than corner spacing after round 1, 27 after round 2)
+SPARES_ROUTE_ROUNDS := 2
 $(SPARES_BUILD)/route/inputs.sha: $(SPARES_BUILD)/place/inputs.sha flow_force
 	$(call input_hash,$(SPARES_BUILD)/place/inputs.sha eco/hold_wires.py eco/hold_routed.py eco/def_routing.py eco/copy_wires.py eco/route_patch.tcl eco/wire_encoder.tcl eco/check_route.tcl eco/mend_corners.py eco/mend_corners.tcl eco/route_layers.sh,spares $(SPARES_ROUTE_ROUNDS))
 
@@ -127,7 +128,7 @@ spares_pictures:
 	$(PICTURE_DATA) cells $(SPARES_BUILD)/final/kilgore_rfo.odb $(SPARES_PICTURE_WORK)/cells.tsv
 	$(PICTURE_PYTHON) scripts/picture_placement.py --run $(RUN) --cells $(SPARES_PICTURE_WORK)/cells.tsv \
 		--database $(SPARES_BUILD)/final/kilgore_rfo.odb --mark $(SPARES_PICTURE_WORK)/added_cells.txt \
-		--marked "spare gates and tie cells (release 1.2)" --png runs/$(RUN)_spare_groups.png
+		--marked "spares (release 1.2)" --png runs/$(RUN)_spare_groups.png
 
 # The table of the groups in the integration notes
 spares_table: $(SPARES_BUILD)/final/kilgore_rfo.odb
