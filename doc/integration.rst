@@ -485,7 +485,7 @@ Release 1.1 is judged by ``signoff run signoff/kilgore_rfo_eco.toml``, which ``m
 Release 1.2
 ===========
 
-Release 1.2 adds spare gates to release 1.1's final database, so that a later fix can be made in the metal layers alone. Nothing else changes: the RTL and the bench are release 1.1's, and the pins, the outline, the macros and every start cell keep their places and sizes.
+Release 1.2 adds spare gates to release 1.1's final database, so that a later fix can be made in the metal layers alone. Nothing else changes: the RTL and the bench are release 1.1's, and the pins, the outline, the macros and every start cell keep their places and sizes. Release 1.2 is not signed off yet: on the database of run spares_r02 its route leaves markers and two shorts on rerouted wires, and setup misses by 1.6 ps at SS on one path whose clock trunk gained coupling from rerouted wires (run trace_r04). The placement, the spare groups and the figures below hold for it.
 
 Spare groups
 ------------
@@ -520,4 +520,4 @@ A spare is named ``spare_<column>_<row>_<kind>``, and every input of a group is 
 
 .. include:: spare_groups.rst
 
-To use a spare in a metal-only fix, find it by name, move its inputs from the tie net to the logic nets and its output into the path, and route only the changed nets. eco/metal/patch_metal.tcl does this for release 1.2.1. runs/spares_r02_spare_groups.png shows the groups on the die.
+To use a spare in a metal-only fix, find it by name, move its inputs from the tie net to the logic nets and its output into the path, and route only the changed nets. eco/metal/patch_metal.tcl does this for release 1.2.1. runs/spares_r02_spare_groups.png shows the groups on the die. The own checks on the database of run spares_r02 give a utilisation of 53.50% (55% at most), every one of the 8,219 flops on a chain, and the clock at the port registers within 24.8 ps of the mean at SS and 18.5 ps at FF.
