@@ -2,7 +2,7 @@ Release 1.2.1: the spare-gate patch and its first route (metal_r01)
 ===================================================================
 
 Release 1.2.1 builds ``STATUS[4] EXPIRIES_SAT`` and ``ID`` 0x52464F03 from
-release 1.2's spare gates alone. This run took eco/metal/patch_metal.tcl
+release 1.2's spare gates alone. This run took the first version of eco/metal/patch_metal.tcl
 and eco/route_layers.sh, by hand with the commands of eco/metal/physical.mk
 on 8 threads, onto the release 1.2 database of run spares_r02, which does
 not pass its own sign-off (its route leaves markers and two shorts, run
@@ -56,10 +56,50 @@ No start net's M1 or M2 wire crosses the ten spares, so round 1 routed the
 The checker's area is a third of the die, and it took 58 s. Round 2 then
 routed again both nets of each of the 12 markers.
 
-ROUND2_RESULT
+::
+
+   eco: 12 nets of the checker's markers are routed again
+   eco: detailed routing ended with 0 markers in 302 s
+   eco check: 169 markers in the area, 13 touch a rerouted net, 12 nets to route again, in 93 s
+   mend_corners: 13 patches on 8 nets for 13 markers; 0 markers left as they are
+   eco check: 158 markers in the area, 0 touch a rerouted net, 0 nets to route again, in 95 s
+   route_layers: 2 rounds, 47 nets rerouted, no marker on a rerouted wire
+
+The route stage took 1,574 s in all, with the router at 862 s and 302 s.
+The 13 markers after round 2 were all corner spacing, which the line-end
+mend covers. 47 nets were routed: the 35 changed nets and 12 start nets
+that round 2 released, within the goal of 60. No marker of the route
+stage's checker lies on a rerouted wire of release 1.2.1; the markers
+left on release 1.2's own rerouted wires are release 1.2's.
+
+Sign-off probe
+--------------
+
+The final stage, eco/spares/keep_spares.tcl, the GDS and the scan tables
+then ran by hand with the commands of eco/metal/physical.mk, and
+``signoff run signoff/kilgore_rfo_metal.toml -j 4 --only
+lock,frozen,equiv,rtl,slack,routing,lvs,electrical --out
+build/signoff/metal_r01`` judged the database::
+
+   PASS  frozen       4 of 4 items passed, 467 s
+   FAIL  equiv        5 of 6 items passed, 558 s
+         fail registers: 1 of 8219 registers' next states differ from the synthesised netlist: u_regs.ahb_hrdata[0]
+
+METAL_PROBE
+
+The frozen check holds ``base_layers`` (every cell, spare and fill cell in
+its place), pins, pin order and outline to release 1.2's database. The
+equivalence check found the fault of the ID bit: the script took the ID
+read decode, which is not gated by the synchronous reset, while the
+read-data flop's own input logic applies it, so in a reset cycle with an
+ID read the bit would load 1. eco/metal/patch_metal.tcl now builds bit 0
+as an AOI21 of the ID read decode, the registered reset and the old bit,
+with an inverter after it (``spare_8_3_aoi21`` and ``spare_8_2_inv2``):
+10 spares and 36 changed nets, and -52.2 ps on the same placement
+estimates. That version has only been placed, not routed or judged.
 
 What was not run
 ----------------
 
-No final database, GDS or sign-off of release 1.2.1 was made in this run,
-and its views were not written.
+No views, margins or full sign-off of release 1.2.1 were made, and the
+fixed patch was not routed.

@@ -71,9 +71,10 @@ set status_data [[$status_flop findITerm D] getNet]
 set id_data [[$id_flop findITerm D] getNet]
 set read_transfer [must_find_net {u_regs/eco_expiries_net_023_}]
 set read_status [[[must_find_inst {u_regs/_2681_}] findITerm Y] getNet]
-set read_id_n [must_find_net {u_regs/eco_expiries_net_057_}]
+set read_id [must_find_net {u_regs/eco_expiries_net_058_}]
+set reset_done [must_find_net {u_regs/_1341_}]
 foreach {what net} [list "read-data bit 4" $status_data "read-data bit 0" $id_data "read transfer" $read_transfer \
-    "STATUS decode" $read_status "ID decode, low" $read_id_n] {
+    "STATUS decode" $read_status "ID decode" $read_id "registered reset, high outside reset" $reset_done] {
   say "$what: [$net getName]"
 }
 
@@ -207,16 +208,19 @@ set status_next [new_net u_regs/metal_hrdata_next\[4\]]
 hook $status_merge Y $status_next
 hook $status_flop D $status_next
 
-# ID bit 0: D0 = D0 | ID read, from the active-low ID decode
+# ID bit 0: D0 = D0 | (ID read & out of reset). The ID decode is not
+# gated by the synchronous reset, which the read-data flop's own input
+# logic applies (run metal_r01: the equivalence check failed without it)
+set id_gate [take_spare aoi21 [centre $id_flop]]
+hook $id_gate A1 $read_id
+hook $id_gate A2 $reset_done
+hook $id_gate B $id_data
+set id_next_n [new_net u_regs/metal_hrdata_next_n\[0\]]
+hook $id_gate Y $id_next_n
 set id_inverter [take_spare inv2 [centre $id_flop]]
-hook $id_inverter A $id_data
-set id_data_n [new_net u_regs/metal_id_data_n]
-hook $id_inverter Y $id_data_n
-set id_merge [take_spare nand2 [centre $id_flop]]
-hook $id_merge A $read_id_n
-hook $id_merge B $id_data_n
+hook $id_inverter A $id_next_n
 set id_next [new_net u_regs/metal_hrdata_next\[0\]]
-hook $id_merge Y $id_next
+hook $id_inverter Y $id_next
 hook $id_flop D $id_next
 
 foreach inst $used {
