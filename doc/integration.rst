@@ -485,7 +485,7 @@ Release 1.1 is judged by ``signoff run signoff/kilgore_rfo_eco.toml``, which ``m
 Release 1.2
 ===========
 
-Release 1.2 adds spare gates to release 1.1's final database, so that a later fix can be made in the metal layers alone. Nothing else changes: the RTL and the bench are release 1.1's, and the pins, the outline, the macros and every start cell keep their places and sizes. Release 1.2 is not signed off yet: on the database of run spares_r02 its route leaves markers and two shorts on rerouted wires, and setup misses by 1.6 ps at SS on one path whose clock trunk gained coupling from rerouted wires (run trace_r04). The placement, the spare groups and the figures below hold for it.
+Release 1.2 adds spare gates to release 1.1's final database, so that a later fix can be made in the metal layers alone. Nothing else changes: the RTL and the bench are release 1.1's, and the pins, the outline, the macros and every start cell keep their places and sizes. Release 1.2 is not signed off yet: on the database of run spares_r02 its route leaves markers and two shorts on rerouted wires, setup misses by 1.6 ps at SS on one path whose clock trunk gained coupling from rerouted wires (run trace_r04), and the rtl check fails as in run eco_r09 while the equivalence check passes. The placement, the spare groups and the figures below hold for it.
 
 Spare groups
 ------------

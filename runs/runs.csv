@@ -62,3 +62,6 @@ trace_r02_rerouted_count,c6bab37 + eco/rtl.patch,analysis (rerouted nets of rele
 trace_r03_eco_r09_rtl,c6bab37 + eco/rtl.patch,analysis (rtl check of run eco_r09),,,,,,,,,,eco_r09's check folder is gone; only eco/place_patch.tcl changed before eco_r10; signoff --only rtl on a routed database matching eco_r09's record passes (8382 of 8421 registers; points.txt identical to signoff_r08's)
 power_r01,c6bab37 + eco/rtl.patch (bench with the hint phases),power and IR on release 1.1's final database,,,,,,,,,,signoff run signoff/kilgore_rfo_eco.toml --only power ir at d0e8eca; 4824-cycle workload; 102.93 mW at TT (101.9 before the hint phases); hint queue enabled 4.8% and tracker payload 10.5% of the run; IR 2.28% VSS 1.86% VDD; power 568 s ir 923 s
 spares_r01,c6bab37 + eco/rtl.patch,release 1.2 spares (place; route round 1; probe),,,,0,37662,,,81287,,planner fixes (row segments; tight nets timed without wires; the first-layer DEF reading: 943 crossing nets and DRT-0218 on 12 guides); with them 79 groups 1264 spares 161 crossing nets; route 2975 s with 57 markers after mends; routing probe 37662 markers on start wires (extract_parasitics had dropped the router's patches before the place stage wrote its database) and frozen stopped on a net named as a cell
+spares_r02,c6bab37 + eco/rtl.patch,release 1.2 spares (place; route rounds 1 and 2; mend; final; sign-off),-1.6,,0.6,0,14,43002,10542,81287,17.89,place 293 s (79 groups; 161 crossing nets; 0 tight of 2878); round 1 240 nets 1868 s (154 checker markers); round 2 by hand 125 nets 2198 s (120); mend 93 patches; 35 markers left; signoff FAIL 24 passed: routing 14 markers (2 shorts) lvs 2 shorts slack -1.6 ps (clock trunk coupling; trace_r04) rtl 461 of 8244 registers (as eco_r09) goals nets_rerouted 349 against 300 record; frozen 4/4 cells_added 1264 moved 0; own checks pass (utilisation 53.50%)
+trace_r04_spares_setup_path,c6bab37 + eco/rtl.patch,analysis (worst setup path of releases 1.1 and 1.2 at SS),-1.6,,,,,,,,,launch clock +3.665 ps capture +1.789 ps data +0.118 ps; rerouted start nets and tie nets on the track next to the clock root trunk (clknet_0_clk_regs +1.388 fF coupling; clknet_1_0_0 +0.675 fF); the held wiring does not carry the trunk's non-default spacing
+metal_r01,c6bab37 + eco/rtl.patch + eco/metal/rtl.patch,release 1.2.1 metal ECO on spares_r02's database (patch; route; probe),,,,0,,43002,,81287,,10 spares and 35 changed nets; round 1 35 nets 862 s (12 checker markers); round 2 12 nets 302 s; 13 line-end patches; no marker left on its wires; 47 nets rerouted; signoff --only lock frozen equiv rtl slack routing lvs electrical: frozen 4/4 (base_layers) equiv fails on ahb_hrdata[0] (ID term not gated by reset; script fixed; not routed again) lvs 2 shorts of release 1.2
