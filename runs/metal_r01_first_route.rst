@@ -85,7 +85,18 @@ build/signoff/metal_r01`` judged the database::
    FAIL  equiv        5 of 6 items passed, 558 s
          fail registers: 1 of 8219 registers' next states differ from the synthesised netlist: u_regs.ahb_hrdata[0]
 
-METAL_PROBE
+   FAIL  lvs          6 of 7 items passed, 707 s
+         fail shorts: 2 shorts: VSS to entry_line[292], u_filter/_02516_ to u_filter/_04503_
+   PASS  electrical   19 of 19 items passed, 967 s
+   FAIL  slack        52 of 54 items passed, 970 s
+         fail setup/func/SS: -0.002114 ns (at least 0), u_issue/rd_op[17]$_SDFF_PN0_/QN to u_filter/dc_difference[4][6]$_SDFF_PN0_/D
+
+The LVS shorts and the setup miss are release 1.2's (run spares_r02:
+-1.6 ps on the same path; run trace_r04). The read path that the fix
+lengthens meets setup at SS by 20.1 ps at ``u_regs/ahb_hrdata[4]`` and
+60.7 ps at ``ahb_hrdata[0]``, both from ``ahb_htrans[1]`` (316.8 and
+341.1 ps at FF), from the sign-off's slack rows. The rtl and routing
+checks had not finished when the session's work was committed.
 
 The frozen check holds ``base_layers`` (every cell, spare and fill cell in
 its place), pins, pin order and outline to release 1.2's database. The
