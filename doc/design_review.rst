@@ -111,7 +111,7 @@ The plan was reviewed before design work by reading it against the requirements 
    * - S5
      - A hint that missed in a full set needed one entry for its grant and one for its victim's round, and the pipeline allocated only one.
      - serious
-     - C2 chooses two free entries; a hint that can't have both is dropped.
+     - DC chooses two free entries; a hint that can't have both is dropped.
      - bench ``capacity`` (hint that misses in a full set)
    * - S6
      - The 4N background element missed a coupling fault in which a falling bit forces another bit of the word low.

@@ -150,7 +150,7 @@ Ingress flits
      - 3
      - ignored (consumed)
 
-An ack's transaction ID is the tracker entry index carried by the message it answers. Its line address is not used.
+An ack's transaction ID is the tracker entry index carried by the message it answers. Its line address is not used. An ack with opcode 3 takes no issue slot. Whether an ack that names no entry takes one is free.
 
 Egress flits
 ============
@@ -221,7 +221,7 @@ LLC results
    * - 58:54
      - owner: that core, when bit 53 is set, else zero
    * - 59
-     - invalidating: invalidations were sent for this lookup; for a store miss or snoop the mesh response follows the last ack
+     - invalidating: this lookup started a store or snoop round, whose mesh response follows the last ack, or it is an eviction's result after its round. A victim's invalidations do not set it
    * - 60
      - claimed: a store miss claimed its own core's pre-grant
    * - 61
@@ -229,7 +229,7 @@ LLC results
    * - 63:62
      - zero
 
-For an LLC query, eviction or drop, bit 52 means the line had any sharer. For an eviction whose result follows the last ack, bits 52 and 59 are set and bit 53 tells whether the line was owned.
+For an LLC query, eviction or drop, bit 52 means the line had any sharer, and bit 53 that any core held it exclusively, the dropped core included. For an eviction whose result follows the last ack, bits 52 and 59 are set and bit 53 tells whether the line was owned.
 
 Registers
 =========
@@ -308,7 +308,7 @@ The AHB-Lite slave has zero wait states (``ahb_hreadyout`` is always high and ``
      - RW, write clears
      - [15:0] grants released by their timer, from release 1.1; in release 1.0 the offset is unmapped and reads zero
 
-A read returns the value that the register holds at the end of the read's address phase, so a read that directly follows a write to the same register returns the written value. Fields not listed read as zero, and every register returns to its reset value on ``rst_n``. ``DIAG_CTRL`` reads back its set, way and write fields beside the busy bit. While a diagnostic access is busy, writes to ``DIAG_CTRL``, ``DIAG_DATA_LO`` and ``DIAG_DATA_HI`` are ignored. If a corrected and an uncorrectable error are reported in one cycle, ``ECC_LOG`` records the uncorrectable one. An error in the same cycle as the data phase of a write to ``ECC_CORRECTED`` or ``ECC_UNCORRECTED`` is counted by the other counter but not logged.
+A read returns the value that the register holds at the end of the read's address phase, so a read that directly follows a write to the same register returns the written value. Fields not listed read as zero, and every register returns to its reset value on ``rst_n``. ``DIAG_CTRL`` reads back its set, way and write fields beside the busy bit. While a diagnostic access is busy, writes to ``DIAG_CTRL``, ``DIAG_DATA_LO`` and ``DIAG_DATA_HI`` are ignored. Each lookup that logs an error overwrites ``ECC_LOG``. If a corrected and an uncorrectable error are reported in one cycle, ``ECC_LOG`` records the uncorrectable one. An error in the same cycle as the data phase of a write to ``ECC_CORRECTED`` or ``ECC_UNCORRECTED`` is counted by the other counter but not logged.
 
 A diagnostic access is an internal operation. A write stores the 64 raw bits of DIAG_DATA_HI and DIAG_DATA_LO at the set and way without encoding them, and leaves the replacement state alone, so you can plant ECC errors by flipping bits of a word that you read first. A read returns the raw word. A start while busy is ignored.
 

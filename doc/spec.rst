@@ -113,7 +113,7 @@ A valid entry always has at least one sharer. An operation that would leave a va
 ECC on read
 -----------
 
-Every way of the set is decoded on every lookup. A single-bit error is corrected and the corrected entry is used. A double-bit error makes that way read as invalid: it does not match, and it may be chosen as the free way, which overwrites it. Each lookup that sees a correctable error in any way increments ``ECC_CORRECTED`` once and logs the lowest such way in ``ECC_LOG``. A lookup that sees an uncorrectable error increments ``ECC_UNCORRECTED`` and logs it in preference to a correctable one. A corrected word is written back only when the operation writes that way anyway, so the count grows with every lookup of the set until the entry is rewritten. A line whose entry had an uncorrectable error has lost its sharer record, and software learns of it from the log.
+Every way of the set is decoded on every lookup. A single-bit error is corrected and the corrected entry is used. A double-bit error makes that way read as invalid: it does not match, and it may be chosen as the free way, which overwrites it. Each lookup that sees a correctable error in any way increments ``ECC_CORRECTED`` once and logs the lowest such way in ``ECC_LOG``. Every pass of a lookup through DC counts, a parked, replayed or dropped one included. Internal operations count nothing. A lookup that sees an uncorrectable error increments ``ECC_UNCORRECTED`` and logs it in preference to a correctable one. A corrected word is written back only when the operation writes that way anyway, so the count grows with every lookup of the set until the entry is rewritten. A line whose entry had an uncorrectable error has lost its sharer record, and software learns of it from the log.
 
 Replacement
 -----------
@@ -141,10 +141,10 @@ Every operation passes through five stages. Operations are lookups (a mesh reque
      - class decode and selection; the set index and enables reach the eight macros of one set half and its replacement macro through the collar multiplexers; the operation is registered in LK
    * - C2
      - RD
-     - macro access; per-way syndrome and raw tag compare, registered beside each way; tracker match of the line and of the set, and the two free entries, registered
+     - macro access; per-way syndrome and raw tag compare, registered beside each way; tracker match of the line and of the set, registered
    * - C3
      - DC
-     - correction, hit, free way and victim, forwarding, merge with the tracker match, the action; tracker flops written at the end of C3
+     - correction, hit, free way and victim, the two free entries, forwarding, merge with the tracker match, the action; tracker flops written at the end of C3
    * - C4
      - RS
      - result into the LLC result queue or east output register; filter and replacement writes and the one payload access go to the macros; egress messages queued
@@ -154,19 +154,19 @@ An LLC request is registered at the east pins and joins at C1 in the next cycle.
 Selection in IS
 ---------------
 
-Internal operations go first, in the order acks, timer expiries, diagnostic access. Lookups then take turns in a fixed rotation of LLC requests, snoops, mesh requests and hints, skipping a source that has nothing eligible. A source presents its oldest operation that is neither parked nor blocked by rule 3. A mesh request or snoop that arrives in an empty buffer is eligible in the cycle after it was registered at the pins.
+Internal operations go first, in the order acks, timer expiries, diagnostic access. A diagnostic access issues only when RD and DC are empty. No lookup issues from the second cycle after the data phase of the ``DIAG_CTRL`` write that starts it until the third cycle after it issues. Lookups then take turns in a fixed rotation of LLC requests, snoops, mesh requests and hints, skipping a source that has nothing eligible. A source presents its oldest operation that is neither parked nor blocked by rule 3. A mesh request or snoop that arrives in an empty buffer is eligible in the cycle after it was registered at the pins.
 
 Rules
 -----
 
-These are the only stalls, bypasses and replays.
+These rules and the diagnostic access's stall above are the only stalls, bypasses and replays.
 
-1. **Tracker order.** The tracker match of an operation in C2 reads the tracker flops before the operation ahead of it has acted. So the operation ahead registers, at the end of its own C3, what it changed: the line of every entry it matched, allocated or acted on (an internal operation acts on its entry's line), the victim's line if it allocated an entry for the victim, the set and ways of the entries it allocated, and whether it freed an entry. The operation in C3 is replayed if its line equals one of those lines. It excludes the registered ways from its choice of a free way or victim when its set is the same. If it would park for want of a free entry or way in the cycle after an entry was freed, it is replayed instead, so that it sees the freed entry. The two free entries chosen in C2 skip those that the operation in C3 chose, and the count of entries held by hints includes the hint in C3.
+1. **Tracker order.** The tracker match of an operation in C2 reads the tracker flops before the operation ahead of it has acted. So the operation ahead registers, at the end of its own C3, what it changed: the line of every entry it matched, allocated or acted on (an internal operation acts on its entry's line), the victim's line if it allocated an entry for the victim, the set and ways of the entries it allocated, and whether it freed an entry. The operation in C3 is replayed if its line equals one of those lines. It excludes the registered ways from its choice of a free way or victim when its set is the same. The free entries are chosen in DC from the tracker flops as they stand, so they include an entry that the operation ahead freed and skip those it allocated. A way whose entry the operation ahead freed is still excluded, and an operation left with no way in the cycle after a free is replayed instead of parked. The count of entries held by hints includes the hint in C3.
 2. **Filter forwarding.** An operation in C3 whose set equals the set that the operation in C4 writes, or that was written in the cycle before, takes that way's entry and the set's replacement state from the forwarded write. The newest write wins. One write-history register serves this.
-3. **Write port.** A filter write in C4 holds the port of its set half for that cycle, so no operation of that half issues then. An operation of the other half, or one that uses no filter port, may issue. This is why lookups that write run at one per two cycles, and clean lookups at one per cycle.
-4. **Payload port.** Every operation makes at most one payload access, in C4: a write at the entry it allocates, or a read at the entry it acts on, whose data completes its egress message or result one cycle later. The owner's core number is also held in the tracker flops, so the claim decision in C3 needs no payload read.
-5. **Park and replay.** An operation that must wait (its line has an entry, or it needs an entry or a way and none is free) is parked. It keeps its buffer slot, returns no credit, makes no result and writes nothing. It is reissued once the entry it waits on is freed, or, when it waited for a free entry or way, once any entry is freed. A replayed operation is reissued from its buffer in order. A hint that would park or replay is dropped and counted.
-6. **Room at issue.** IS issues a lookup only when the LLC result queue, the response queue and the grant and release queue each have room for one message from it, one from every operation in flight, and one for every completion that a round has reserved. Internal operations issue ahead of lookups and wait only for room in the grant and release queue, for one message from them and one from every operation in flight.
+3. **Write port.** A filter write in C4 holds the port of its set half for that cycle, so no operation of that half issues then. An operation of the other half, or one that uses no filter port, may issue. Grant acks and expiries use no filter port. Every other operation, the other acks and diagnostic accesses included, is held by this rule. This is why lookups that write run at one per two cycles, and clean lookups at one per cycle.
+4. **Payload port.** Every operation makes at most one payload access, in C4: a write at the entry it allocates, or a read at the entry it acts on, whose data completes its egress message or result one cycle later. The owner's core number is also held in the tracker flops, so the claim decision in C3 needs no payload read. The last ack of an eviction round sends the eviction's LLC result from the payload read a cycle after its C4, so in the cycle after an invalidation ack of an eviction round issues, IS issues no lookup other than a hint.
+5. **Park and replay.** An operation that must wait (its line has an entry, or it needs an entry or a way and none is free) is parked. It keeps its buffer slot, returns no credit, makes no result and writes nothing. It is reissued once the entry it waits on is freed, or, when it waited for a free entry or way, once any entry is freed. A woken lookup can issue from the second cycle after the DC that freed its entry. A replayed operation is reissued from its buffer in order. A hint that would park or replay is dropped and counted.
+6. **Room at issue.** IS issues a lookup only when the LLC result queue, the response queue and the grant and release queue each have room for one message from it, one from every operation in flight, and one for every completion that a round has reserved. Internal operations issue ahead of lookups and wait only for room in the grant and release queue, for one message from them and one from every operation in flight. IS judges this room in the cycle before issue, from the free places of that cycle, and keeps two places for the operations of that cycle and the next beside one for each operation in flight and each reserved completion (for an internal operation, in the grant and release queue alone).
 
 Operations
 ==========
@@ -330,7 +330,7 @@ Every ack is an internal operation. An invalidation ack decrements the count of 
 Grants, claims and releases
 ---------------------------
 
-A grant goes to ``C`` and carries the entry's index and the hint's transaction ID. ``C`` must acknowledge it with a grant ack on the ack class. The timer is loaded from ``TIMEOUT`` when the grant is sent (a value of 0 acts as 1) and counts down every cycle while the entry is granted.
+A grant goes to ``C`` and carries the entry's index and the hint's transaction ID. ``C`` must acknowledge it with a grant ack on the ack class. A hint reads ``CTRL.HINT_EN`` in its DC. The timer is loaded from ``TIMEOUT`` in the DC that grants (a value of 0 acts as 1) and counts down every cycle while the entry is granted. When nothing waits for credit or an issue slot, the release of an unclaimed grant leaves the west pins ``TIMEOUT`` + 4 cycles after the grant.
 
 ``C``'s store miss to the line while the entry is granted claims the grant. Its LLC result (with the claimed bit set) and its response are sent at C4, and the filter entry stays owned by ``C`` with pregrant cleared. The entry is freed if the grant ack has already arrived, and otherwise it waits in the closing phase for the grant ack. A grant ack in the closing phase frees the entry. Holding the entry until the grant ack arrives keeps an invalidation of a later round from overtaking the grant on the mesh, since grants and invalidations travel in different classes.
 
@@ -356,11 +356,11 @@ The protocol and the pipeline are model-checked in Murphi before and beside the 
 Flow control
 ============
 
-The west ingress uses one credit per class: request, snoop, hint and ack, returned on ``mesh_in_credit[0]`` to ``[3]``. A request or snoop credit returns when its buffer slot is freed, which happens when its lookup leaves C4 without being parked or replayed. A hint credit returns when the hint leaves the hint queue for IS. An ack credit returns when the ack is issued. The mesh stop must never send a flit of a class for which it has no credit.
+The west ingress uses one credit per class: request, snoop, hint and ack, returned on ``mesh_in_credit[0]`` to ``[3]``. A request or snoop credit returns when its buffer slot is freed, which happens when its lookup leaves C4 without being parked or replayed. A hint credit returns when the hint leaves the hint queue for IS. An ack credit returns when the ack leaves the ack buffer for IS. The mesh stop must never send a flit of a class for which it has no credit.
 
 The west egress has three credit classes: invalidations, grants and releases, and responses, returned on ``mesh_out_credit[0]`` to ``[2]``. The block's counters start at 4 for each class after ``rst_n``, which is the depth of the mesh stop's buffers. One egress flit leaves per cycle. The classes with a message and a credit take turns in a fixed rotation (invalidation, grant and release, response).
 
-The east side uses valid and ready in both directions. A transfer takes place in a cycle in which valid and ready are both high at the pins. ``llc_req_ready`` comes from a register and is high while the request buffer can take a request in that cycle. A request is registered at the pins before it is presented to IS, and a parked LLC request keeps its slot. ``llc_res_ready`` is the one input that acts on logic ahead of a register: it selects whether the east output register loads the next result, because a transfer takes place in the cycle in which valid and ready are both high. The LLC result queue holds 8 results, the response queue 8 responses and the grant and release queue 8 messages.
+The east side uses valid and ready in both directions. A transfer takes place in a cycle in which valid and ready are both high at the pins. ``llc_req_ready`` comes from a register and is high while the request buffer can take a request in that cycle. A request is registered at the pins before it is presented to IS, and a parked LLC request keeps its slot. ``llc_res_ready`` selects whether the east output register loads the next result, because a transfer takes place in the cycle in which valid and ready are both high. The LLC result queue holds 8 results, the response queue 8 responses and the grant and release queue 8 messages.
 
 Memory BIST and scan
 ====================
@@ -558,7 +558,7 @@ At the slow corner (SS, 0.63 V, 100 C) the period of 1,250 ps less 30 ps of unce
    * - DC
      - correction, compare, hit select, action and 120 um of wire, about 700 ps
 
-Every west, east and AHB output comes straight from a register, and every input is registered before any logic, because the port budgets (810 ps, 500 ps and 560 ps of external delay out of 1,250 ps) leave little more than a wire and a buffer.
+Every west, east and AHB output comes straight from a register, and every west input is registered before any logic, because the port budgets (810 ps, 500 ps and 560 ps of external delay out of 1,250 ps) leave little more than a wire and a buffer. On the east and south edges, ``llc_req_valid``, ``llc_res_ready`` and the AHB address phase and write data pass through logic before their first register.
 
 Verification
 ============
