@@ -11,17 +11,15 @@ SIGNOFF_ARGS ?=
 .PHONY: help test test-function test-eco-function bench mutants eco_mutants signoff
 
 help:
-	@echo "make test       the CI suite: bench, coverage and mutants, the later releases' bench and coverage, flow through global placement, early sign-off, floorplan check"
+	@echo "make test       the CI suite: bench, coverage and mutants, releases 1.1 and 1.1.2 bench and coverage, flow through global placement, early sign-off, floorplan check"
 	@echo "make bench      the testbench on the RTL, through signoff"
 	@echo "make eco_synth  release 1.1: the RTL with eco/rtl.patch, synthesised as release 1.0"
 	@echo "make eco_mutants  release 1.1: the mutant check on the patched RTL and bench"
 	@echo "make eco        release 1.1: the ECO on release 1.0's final database, to its GDS and scan chains"
 	@echo "make eco_signoff  release 1.1: the ECO's views, sign-off and own checks"
 	@echo "make eco_pictures RUN=NAME  release 1.1: the die and the patch area with the new cells marked"
-	@echo "make spares     release 1.2: spare gates on release 1.1's final database, to its GDS and scan chains"
-	@echo "make spares_signoff  release 1.2: sign-off and own checks of the spares' database"
-	@echo "make metal      release 1.2.1: the metal-only ECO on release 1.2's final database, to its GDS and scan chains"
-	@echo "make metal_signoff  release 1.2.1: sign-off and own checks of the metal-only ECO's database"
+	@echo "make acks       release 1.1.2: the stray-ack fix as an ECO on release 1.1's final database, to its GDS and scan chains"
+	@echo "make acks_signoff  release 1.1.2: the ECO's views, sign-off and own checks"
 	@echo "make model      the Murphi models of the protocol and the pipeline"
 	@echo "make place      the flow through detailed placement, with the placed timing report"
 	@echo "make gds        the flow to the routed, filled database and its GDS"
@@ -32,7 +30,7 @@ help:
 	@echo "make analysis  the known risks, power, IR drop, BIST and scan figures of a finished run (doc/analysis.rst)"
 
 # The CI suite, which the README names as the test command
-test: test-function test-eco-function test-metal-function flow_ci
+test: test-function test-eco-function test-acks-function flow_ci
 
 # Function checks on the RTL
 test-function:
@@ -55,7 +53,7 @@ eco_mutants: eco_sources
 # committed ones, every check of the command, then the project's own
 # scripts, each run even when an earlier one misses; then the same for
 # each later release on its predecessor's final database: 1.1 (the
-# EXPIRIES ECO), 1.2 (spare gates) and 1.2.1 (the metal-only ECO)
+# EXPIRIES ECO) and 1.1.2 (the stray-ack fix)
 signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
@@ -64,8 +62,7 @@ signoff: gds
 	$(MAKE) --no-print-directory four_state || status=1; \
 	$(MAKE) --no-print-directory check_targets || status=1; \
 	$(MAKE) --no-print-directory eco_signoff || status=1; \
-	$(MAKE) --no-print-directory spares_signoff || status=1; \
-	$(MAKE) --no-print-directory metal_signoff || status=1; \
+	$(MAKE) --no-print-directory acks_signoff || status=1; \
 	exit $$status
 
 include flow/flow.mk
@@ -76,6 +73,5 @@ include flow/pictures.mk
 include flow/analysis.mk
 include model/model.mk
 include eco/eco.mk
-include eco/spares/spares.mk
-include eco/metal/sources.mk
-include eco/metal/physical.mk
+include eco/acks/sources.mk
+include eco/acks/physical.mk

@@ -11,10 +11,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 source $::env(CONSTRAINTS_DIR)/kilgore_rfo_common.sdc
 source $::env(CONSTRAINTS_DIR)/kilgore_rfo_at_speed.sdc
 
-# Time scan_en as the shift mode does. It changes only while the clock runs
-# at the 100 MHz shift rate, and the functional and BIST constraints hold it
-# low, so its paths get eight functional periods less the shift mode's 40%
-# input delay, and hold stays at the launching edge.
+# Time scan_en as the shift mode does, at the 100 MHz shift rate with the
+# shift mode's 40% input delay, since the functional and BIST modes hold it
+# low and it changes only while the clock runs at that rate. Its paths get
+# eight functional periods less that delay, and hold stays at the launching
+# edge.
 set_input_delay {*}$outside -max 4000 [get_ports scan_en]
 set_multicycle_path -setup 8 -from [get_ports scan_en]
 set_multicycle_path -hold 7 -from [get_ports scan_en]

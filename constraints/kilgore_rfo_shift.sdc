@@ -4,8 +4,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold the scan flops on their scan inputs and the clock gates open
-set_case_analysis 1 [get_ports scan_en]
 # Hold the macros' write enables off, so shifting can't disturb their contents
 set_case_analysis 1 [get_ports test_mode]
 # Hold the collar muxes on the functional inputs
@@ -16,7 +14,10 @@ source [file join [file dirname [info script]] kilgore_rfo_common.sdc]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every port at 40% of the shift period
+# Every port at 40% of the shift period. scan_en is left free and timed as
+# an input, because it switches around every capture, and its paths to the
+# scan multiplexers and the clock gates' test enables must meet setup and
+# hold like any other.
 set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 4000 [all_outputs]

@@ -150,7 +150,7 @@ Ingress flits
      - 3
      - ignored (consumed)
 
-An ack's transaction ID is the tracker entry index carried by the message it answers. Its line address is not used. An ack with opcode 3 takes no issue slot. Whether an ack that names no entry takes one is free.
+An ack's transaction ID is the tracker entry index carried by the message it answers, so an ID of ``TRACKER_ENTRIES`` or more names no entry. Its line address is not used. An ack with opcode 3 takes no issue slot. Whether an ack that names no entry takes one is free.
 
 Egress flits
 ============

@@ -596,3 +596,8 @@ The testbench's workload run (``+test=workload``) measures the throughput that t
 In the third phase every counted operation writes the filter once. A hint that is granted in its own pass writes the entry with its core as owner, and the claim writes it again with pregrant cleared. The grant ack between them writes nothing, but a hint, its grant ack and its claim still take three issue slots and three ingress flits, so the phase cannot exceed two operations in three cycles (0.67). The phase keeps at most 14 hints that have not yet been claimed, well below the entries that hints may hold, so that no hint is dropped. The run fails if a hint of the phase is not granted or if the figure is below 0.5, the required rate of one lookup or hint per two cycles when each writes the filter.
 
 The fourth phase has no bound. A hint that runs a round writes the filter only at its last ack, and its invalidation acks, grant ack and release ack are internal operations that take issue slots and egress flits of their own. No other lookup touches the phase's lines, so every release in it is sent by a timer, and the run fails if the releases do not equal the grants that were not claimed. From release 1.1 the bench also holds ``EXPIRIES`` to that count.
+
+Acks that name no entry
+-----------------------
+
+From release 1.1.2 the testbench's ``stray_acks`` test (run with ``basic`` and ``expiries``) holds an entry waiting for an ack in each of seven states: a store, snoop, eviction or hint round, a grant before and after its claim, and a release. Ten cycles after the wait starts, acks of all four opcodes arrive with an ID that names no entry (e + 64, e + 128, e + 192, 255 or e + 32 for the waiting entry e), and the real ack follows 60 cycles after the start. No output may leave before the real ack, and the entry must complete as many cycles after it as in a round without stray acks.

@@ -2,10 +2,11 @@
 
 MARGINS_BIST := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/margins_%_bist.txt)
 MARGINS_FUNC := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/margins_%_func.txt)
+MARGINS_SHIFT := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/margins_%_shift.txt)
 
 .PHONY: margins
 
-margins: $(MARGINS_BIST) $(MARGINS_FUNC)
+margins: $(MARGINS_BIST) $(MARGINS_FUNC) $(MARGINS_SHIFT)
 	@cat $^
 
 # BIST paths, one session a corner
@@ -19,3 +20,8 @@ $(MARGINS_FUNC): $(VIEWS_DIR)/margins_%_func.txt: $(VIEWS_DIR)/kilgore_rfo_%.spe
 		$(VIEWS_DIR)/model_sdc/kilgore_rfo_func.sdc flow/views/load.tcl flow/views/timing.tcl \
 		flow/views/margins.tcl $(wildcard constraints/*.sdc)
 	@$(call VIEWS_SESSION,timing the functional paths and ports at the $* corner,margins,VIEWS_CORNER=$* VIEWS_MODE=func)
+
+# scan_en's paths under the shift mode's constraints, one session a corner
+$(MARGINS_SHIFT): $(VIEWS_DIR)/margins_%_shift.txt: $(VIEWS_DIR)/kilgore_rfo_%.spef flow/views/load.tcl \
+		flow/views/timing.tcl flow/views/margins.tcl $(wildcard constraints/*.sdc)
+	@$(call VIEWS_SESSION,timing scan_en in shift mode at the $* corner,margins,VIEWS_CORNER=$* VIEWS_MODE=shift)

@@ -2,8 +2,8 @@
 
 set views_corner $::env(VIEWS_CORNER)
 set views_mode $::env(VIEWS_MODE)
-if {$views_mode ni {bist func}} {
-  utl::error FLW 961 "VIEWS_MODE is $views_mode, not bist or func"
+if {$views_mode ni {bist func shift}} {
+  utl::error FLW 961 "VIEWS_MODE is $views_mode, not bist, func or shift"
 }
 source flow/views/load.tcl
 source flow/views/timing.tcl
@@ -17,8 +17,8 @@ if {![file exists $spef]} {
 read_spef $spef
 set ::clock_tree_built 1
 set committed $::env(CONSTRAINTS_DIR)
-if {$views_mode eq "bist"} {
-  set constraints $committed/kilgore_rfo_bist.sdc
+if {$views_mode in {bist shift}} {
+  set constraints $committed/kilgore_rfo_$views_mode.sdc
 } else {
   # Start from the model's constraints, without the driving cell. The driver
   # is added once the ports and the clock have been timed as the model has them.
@@ -228,6 +228,30 @@ if {$views_mode eq "func"} {
   set groups [list \
     "logic to macros" [list -from [all_registers] -to $macro_inputs] \
     "macros to logic" [list -through $macro_outputs]]
+} elseif {$views_mode eq "shift"} {
+  set period [get_property [get_clocks clk] period]
+
+  # Setup and hold of scan_en at its pin, as the ports' figures are taken,
+  # and its slacks, with the shift mode's derates, uncertainty and budget
+  section "scan_en, shift constraints"
+  say [format "%-10s %9s %9s %9s %9s %9s" port endpoints setup_ps hold_ps setup_slack_ps hold_slack_ps]
+  set port [get_ports scan_en]
+  set requirements {}
+  set slacks {}
+  foreach side {max min} {
+    set path [find_timing_paths -from $port -path_delay $side]
+    if {![llength $path]} {
+      utl::error FLW 974 "scan_en has no $side path in shift mode"
+    }
+    set pin_arrival [get_property [lindex [get_property $path points] 0] arrival]
+    set slack [get_property $path slack]
+    lappend slacks $slack
+    lappend requirements [expr {$side eq "max" ? $period - $pin_arrival - $slack : $pin_arrival - $slack}]
+    utl::info FLW 975 [format "scan_en %s: %.1f ps to %s" $side $slack [get_full_name [get_property $path endpoint]]]
+  }
+  set endpoints [llength [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]]
+  row [format "%-10s %9d %9.1f %9.1f %9.1f %9.1f" scan_en $endpoints {*}$requirements {*}$slacks]
+  set groups {}
 } else {
   set groups [list \
     "controller to collars" [list -from $controller -to $collars] \
@@ -237,8 +261,10 @@ if {$views_mode eq "func"} {
 }
 
 # Worst setup and hold of each collar group, with derates and uncertainty
-section "collar paths, $views_mode constraints"
-say [format "%-24s %9s %9s  %s" group setup_ps hold_ps "worst setup endpoint, worst hold endpoint"]
+if {[llength $groups]} {
+  section "collar paths, $views_mode constraints"
+  say [format "%-24s %9s %9s  %s" group setup_ps hold_ps "worst setup endpoint, worst hold endpoint"]
+}
 foreach {group selection} $groups {
   set slacks {}
   set endpoints {}
@@ -254,7 +280,13 @@ foreach {group selection} $groups {
 }
 
 # Write the report only when every section holds its rows
-set expected [dict create "collar paths, $views_mode constraints" [expr {[llength $groups] / 2}]]
+set expected [dict create]
+if {[llength $groups]} {
+  dict set expected "collar paths, $views_mode constraints" [expr {[llength $groups] / 2}]
+}
+if {$views_mode eq "shift"} {
+  dict set expected "scan_en, shift constraints" 1
+}
 if {$views_mode eq "func"} {
   dict set expected "clock reference" 1
   dict set expected "clock arrival from clk, nominal, rising edge" 2
