@@ -52,6 +52,16 @@ Coverage is 99.86% of lines and 99.08% of branches. In every state the completio
 
 The 48-entry runs used a scratch copy of the bench whose only change is the top's ``TRACKER_ENTRIES`` parameter, since the simulator's parameter override reaches only the bench's top module.
 
+Mutants
+-------
+
+``signoff run signoff/kilgore_rfo_acks.toml --only mutants`` on release 1.1.2's RTL and bench (486 s on 3 jobs): 26 of 30 caught (bar 85%) and 19 of 20 in control (bar 70%), as for releases 1.0 and 1.1. Three survivors are release 1.0's known ones (the hint queue's prefetch words without their reset, the filter's read-stage words without their reset, and a constant bit of the syndrome's write), and two are new to this draw:
+
+* ``rfo_issue.sv:323``, bit 2 of a constant inverted in the branch that loads a diagnostic access into RD, in the logic of the filter's ``rd_core`` register (the tool's own description). It was not analysed further.
+* ``rfo_resolve.sv:331`` (control), ``kind != KIND_HINT`` stuck at 1, so that a hint also raises the outcome valid that the ingress buffers read. A reading of the RTL suggests that the outcome names the hint's source, on which no request or snoop slot waits, but this was not proved.
+
+Both are open for a better test.
+
 Weaknesses
 ----------
 
