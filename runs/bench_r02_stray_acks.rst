@@ -57,10 +57,10 @@ Mutants
 
 ``signoff run signoff/kilgore_rfo_acks.toml --only mutants`` on release 1.1.2's RTL and bench (486 s on 3 jobs): 26 of 30 caught (bar 85%) and 19 of 20 in control (bar 70%), as for releases 1.0 and 1.1. Three survivors are release 1.0's known ones (the hint queue's prefetch words without their reset, the filter's read-stage words without their reset, and a constant bit of the syndrome's write), and two are new to this draw:
 
-* ``rfo_issue.sv:323``, bit 2 of a constant inverted in the branch that loads a diagnostic access into RD, in the logic of the filter's ``rd_core`` register (the tool's own description). It was not analysed further.
-* ``rfo_resolve.sv:331`` (control), ``kind != KIND_HINT`` stuck at 1, so that a hint also raises the outcome valid that the ingress buffers read. A reading of the RTL suggests that the outcome names the hint's source, on which no request or snoop slot waits, but this was not proved.
+* ``rfo_issue.sv:323``, bit 2 of a constant inverted in the multiplexer of RD's operation field (the tool names ``u_filter.rd_core`` because that flop also holds it after flattening). In a cycle in which nothing issues, RD then holds ``OP_EXPIRY`` instead of ``OP_LOOKUP`` with every other field zero, and the next idle DC selects tracker entry 0 by index. Every reader of the registers that differ is gated by a valid bit that is low in those cycles.
+* ``rfo_resolve.sv:331`` (control), ``kind != KIND_HINT`` stuck at 1, so that a hint in DC also raises ``outcome_valid``, with the hint's source. Only the mesh ingress buffers (request and snoop sources) and the LLC interface (LLC source) take outcomes, each for its own source, and a lookup of kind hint always comes from the hint source, so the term is redundant.
 
-Both are open for a better test.
+Neither can show at a port, so no test was added and the RTL stays as it is. Both were checked by a one-step inductive equivalence of the whole block in yosys's ``sat``, the original against a hand-made copy of each mutation: every flop cut into current and next state, the SRAMs replaced by stubs that compare address and data only when enabled, the clock gates by stubs that pass the clock. Survivor 9 holds with the listed registers masked while their valid bit is low; survivor 91 holds with ``outcome_valid`` masked for the hint source and five invariants that hold from reset (the issue rotation order, the slot kinds, and a hint kind only with the hint source in RD and DC). Both proofs succeeded, and four controls, each dropping one mask or invariant, failed as they should (13 minutes a run). The proof scripts ran in a scratch folder and are not kept in the repository, and their SRAM stubs are abstractions. The sign-off command's own equivalence attempt on these two gives up, so they will show as survivors in every draw that holds them.
 
 Weaknesses
 ----------

@@ -65,4 +65,4 @@ spares_r01,c6bab37 + eco/rtl.patch,release 1.2 spares (place; route round 1; pro
 spares_r02,c6bab37 + eco/rtl.patch,release 1.2 spares (place; route rounds 1 and 2; mend; final; sign-off),-1.6,,0.6,0,14,43002,10542,81287,17.89,place 293 s (79 groups; 161 crossing nets; 0 tight of 2878); round 1 240 nets 1868 s (154 checker markers); round 2 by hand 125 nets 2198 s (120); mend 93 patches; 35 markers left; signoff FAIL 24 passed: routing 14 markers (2 shorts) lvs 2 shorts slack -1.6 ps (clock trunk coupling; trace_r04) rtl 461 of 8244 registers (as eco_r09) goals nets_rerouted 349 against 300 record; frozen 4/4 cells_added 1264 moved 0; own checks pass (utilisation 53.50%)
 trace_r04_spares_setup_path,c6bab37 + eco/rtl.patch,analysis (worst setup path of releases 1.1 and 1.2 at SS),-1.6,,,,,,,,,launch clock +3.665 ps capture +1.789 ps data +0.118 ps; rerouted start nets and tie nets on the track next to the clock root trunk (clknet_0_clk_regs +1.388 fF coupling; clknet_1_0_0 +0.675 fF); the held wiring does not carry the trunk's non-default spacing
 metal_r01,c6bab37 + eco/rtl.patch + eco/metal/rtl.patch,release 1.2.1 metal ECO on spares_r02's database (patch; route; probe),,,,0,,43002,,81287,,10 spares and 35 changed nets; round 1 35 nets 862 s (12 checker markers); round 2 12 nets 302 s; 13 line-end patches; no marker left on its wires; 47 nets rerouted; signoff --only lock frozen equiv rtl slack routing lvs electrical: frozen 4/4 (base_layers) equiv fails on ahb_hrdata[0] (ID term not gated by reset; script fixed; not routed again) lvs 2 shorts of release 1.2
-bench_r02_stray_acks,c6bab37 + eco/rtl.patch + eco/acks/rtl.patch,bench (stray_acks on release 1.1 and release 1.1.2),,,,,,,,,,make test-acks-function: lock design bench coverage pass (15 of 15 bench items; 99.86% lines 99.08% branches); stray_acks: 42 rounds 140 stray acks in 7 waiting states; on release 1.1's RTL the first stray round (store; ID e+64) fails at cycle 784 (response before the real ack); IDs e+64 e+128 e+192 caught in all 7 states; 255 and e+32 no effect; same at 48 entries on a scratch bench; run merged into basic+expiries since the design check allows 12 runs; mutants 26 of 30 and 19 of 20 in control (survivors 9 and 91 new to this draw; open)
+bench_r02_stray_acks,c6bab37 + eco/rtl.patch + eco/acks/rtl.patch,bench (stray_acks on release 1.1 and release 1.1.2),,,,,,,,,,make test-acks-function: lock design bench coverage pass (15 of 15 bench items; 99.86% lines 99.08% branches); stray_acks: 42 rounds 140 stray acks in 7 waiting states; on release 1.1's RTL the first stray round (store; ID e+64) fails at cycle 784 (response before the real ack); IDs e+64 e+128 e+192 caught in all 7 states; 255 and e+32 no effect; same at 48 entries on a scratch bench; run merged into basic+expiries since the design check allows 12 runs; mutants 26 of 30 and 19 of 20 in control (survivors 9 and 91 new to this draw; both unobservable at the ports by an inductive equivalence check in yosys sat; no test added)
