@@ -6,6 +6,7 @@ ECO_PICTURE_NETS ?= $(ECO_BUILD)/route/rerouted_nets.txt
 ECO_PICTURE_START ?= $(FLOW_BUILD)/final/kilgore_rfo.odb
 ECO_PICTURE_WORK ?= $(ECO_BUILD)/pictures
 ECO_PICTURE_OUT ?= runs
+ECO_PICTURE_LABEL ?= ECO cells (release 1.1)
 
 .PHONY: eco_pictures eco_picture_inputs
 
@@ -24,8 +25,8 @@ eco_pictures: eco_picture_inputs
 	$(PICTURE_DATA) added $(ECO_PICTURE_DB) $(ECO_PICTURE_START) $(ECO_PICTURE_WORK)/added_cells.txt
 	$(PICTURE_DATA) cells $(ECO_PICTURE_DB) $(ECO_PICTURE_WORK)/cells.tsv
 	$(PICTURE_PYTHON) scripts/picture_placement.py --run $(RUN) --cells $(ECO_PICTURE_WORK)/cells.tsv \
-		--database $(ECO_PICTURE_DB) --mark $(ECO_PICTURE_WORK)/added_cells.txt \
+		--database $(ECO_PICTURE_DB) --mark $(ECO_PICTURE_WORK)/added_cells.txt --marked "$(ECO_PICTURE_LABEL)" \
 		--png $(ECO_PICTURE_OUT)/$(RUN)_eco_cells.png
 	FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) $(PICTURE_PYTHON) scripts/picture_wires.py --run $(RUN) \
-		--def $(ECO_PICTURE_DEF) --mark $(ECO_PICTURE_WORK)/added_cells.txt --nets $(ECO_PICTURE_NETS) \
+		--def $(ECO_PICTURE_DEF) --mark $(ECO_PICTURE_WORK)/added_cells.txt --nets $(ECO_PICTURE_NETS) --marked "$(ECO_PICTURE_LABEL)" \
 		--png $(ECO_PICTURE_OUT)/$(RUN)_eco_zoom.png

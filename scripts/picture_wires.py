@@ -35,7 +35,6 @@ PHYSICAL_CELLS = ("FILLER", "DECAP", "TAPCELL")
 MARK_COLOUR = 0x00ffff
 HALO_COLOUR = 0x000000
 NET_COLOUR = 0xe00000
-MARK_LABEL = "ECO cells (release 1.1)"
 
 
 def read_def(path, platform, net_names=False):
@@ -158,9 +157,9 @@ def draw_marked(arguments, layout, top, die, macros, png):
 
     # Write the title, the legend and the caption
     size = 2.6 * scale
-    canvas.text(canvas.black, f"kilgore_rfo run {arguments.run}: release 1.1 ECO cells and changed nets",
+    canvas.text(canvas.black, f"kilgore_rfo run {arguments.run}: {arguments.marked} and changed nets",
                 window.left, window.top + 3.0 * scale, 4.5 * scale, bold=True)
-    entries = [(mark, f"{MARK_LABEL}  {grouped(len(found))}")]
+    entries = [(mark, f"{arguments.marked}  {grouped(len(found))}")]
     if changed:
         entries.append((wires, f"changed nets, {len(routed)} of {len(changed)} with wires here"))
     entries += [(grey, "other signal and clock wires"), (ground, "other logic cells")]
@@ -190,6 +189,7 @@ def main():
                         default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--mark", help="file of cell names, which the picture is a window around")
     parser.add_argument("--nets", help="file of net names whose wires are drawn over the others")
+    parser.add_argument("--marked", default="ECO cells (release 1.1)", help="what the marked cells are, for the title and legend")
     parser.add_argument("--margin", type=float, default=5.0, help="margin of the window around the marked cells in um")
     parser.add_argument("--png")
     parser.add_argument("--width", type=int, default=2000)

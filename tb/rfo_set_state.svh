@@ -710,7 +710,10 @@ class rfo_set_state;
   function bit hint_overdue();
     int i;
     i = oldest_hint();
-    return i >= 0 && ops[i].deadline >= 0 && ops[i].deadline < ctx.now;
+    // Test the index on its own: Verilator may evaluate both sides of && and read ops[-1]
+    if (i < 0)
+      return 0;
+    return ops[i].deadline >= 0 && ops[i].deadline < ctx.now;
   endfunction
 
   // Every state one event further on

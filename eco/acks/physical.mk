@@ -5,7 +5,7 @@ ACKS_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('desig
 ACKS_RTL_INC = $(shell python3 -c "import json; print(' '.join(json.load(open('design_acks.json')).get('inc') or []))")
 
 .PHONY: acks acks_synth acks_patch acks_route acks_final acks_gds acks_scan acks_views acks_margins \
-	acks_signoff acks_scan_shift acks_four_state acks_check_targets
+	acks_signoff acks_scan_shift acks_four_state acks_check_targets acks_pictures
 
 # Synthesise the release 1.1.2 RTL with the flow's own settings, for the
 # equivalence and register checks
@@ -128,3 +128,10 @@ acks_signoff: acks_views acks_synth acks_sources
 	$(MAKE) --no-print-directory acks_four_state || status=1; \
 	$(MAKE) --no-print-directory acks_check_targets || status=1; \
 	exit $$status
+
+# The die and the patch area with the new cells and the rerouted nets marked
+acks_pictures:
+	$(MAKE) --no-print-directory eco_pictures RUN=$(RUN) ECO_PICTURE_DB=$(ACKS_BUILD)/final/kilgore_rfo.odb \
+		ECO_PICTURE_DEF=$(ACKS_BUILD)/final/kilgore_rfo.def ECO_PICTURE_NETS=$(ACKS_BUILD)/route/rerouted_nets.txt \
+		ECO_PICTURE_START=$(ECO_BUILD)/final/kilgore_rfo.odb ECO_PICTURE_WORK=$(ACKS_BUILD)/pictures \
+		ECO_PICTURE_LABEL="ECO cells (release 1.1.2)"
