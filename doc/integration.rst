@@ -245,7 +245,7 @@ The last four columns are the block's own figures, measured by ``make margins`` 
 * Setup at the pins is how long before that edge a change at an input must arrive to meet setup at every register that it reaches, and hold is how long after the edge the input must stay. Each is the worst over the interface's inputs and both data edges.
 * Clock to output is the latest and the earliest arrival at the interface's outputs, at the port's load.
 
-The setup and hold figures equal the arcs of release 1.0's timing models to 0.1 ps. The worst setup on the east and AHB interfaces comes from inputs that pass through logic before their first register (``llc_req_valid`` into the LLC request queue's enables, and the AHB address phase into the register read data). Inputs with no timed path in functional mode have no figure: 75 west, 13 east and 37 AHB inputs, and ``scan_en``, ``test_mode`` and ``bist_mode``, which the constraints hold. Neither have the 71 outputs that the design ties off.
+The setup and hold figures equal the arcs of release 1.0's timing models to 0.1 ps. The worst setup on the east and AHB interfaces comes from inputs that pass through logic before their first register (``llc_req_valid`` into the LLC request queue's enables, and the AHB address phase into the register read data). Inputs with no timed path in functional mode have no figure: 75 west, 13 east and 37 AHB inputs, and ``scan_en``, ``test_mode`` and ``bist_mode``, which the constraints hold. From release 1.1.2 the shift mode times ``scan_en``, and its figures are in that release's section. Neither have the 71 outputs that the design ties off.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +418,7 @@ The static IR check fed each rail over its 12 straps on M9 at that power. The wo
 Sign-off status
 ===============
 
-The block is judged by ``make signoff``, which builds the flow and the views, runs ``signoff run signoff/kilgore_rfo.toml`` over every check in the functional, BIST and shift modes at both corners, and then the scan shift simulation, the four-state simulation and the target checks. Only ``SIGNOFF PASS`` signs the block off.
+The block is judged by ``make signoff``, which builds the flow and the views, runs ``signoff run signoff/kilgore_rfo.toml`` over every check in the functional, BIST and shift modes at both corners, and then the scan shift simulation, the four-state simulation and the target checks. Only ``SIGNOFF PASS`` signs the block off. The newest release is 1.1.2, signed off by run signoff_r09; its section below gives what differs from releases 1.0 and 1.1, and use its views (eco/acks/views) for integration.
 
 Release 1.0 is signed off, and release 1.0.1 delivers the same database with the early timing models and the final-database figures of these notes (run views_r02). Run signoff_r06, ``make signoff`` in a fresh clone of commit f221b9f with an empty build folder on 12 threads, gave ``SIGNOFF PASS`` with 28 checks passed, and the project's own checks passed. ``signoff run signoff/kilgore_rfo.toml --release`` on the same build gave ``SIGNOFF PASS`` with 30 checks passed, the lock and the recorded figures among them (run release_r01). "kilgore_rfo release notes" gives the commit, the measured targets and every known limit. Nothing is on the pending list and no check is waived.
 
@@ -482,10 +482,54 @@ On the ECO's final database (run signoff_r08) the block draws 101.9 mW on the be
 
 Release 1.1 is judged by ``signoff run signoff/kilgore_rfo_eco.toml``, which ``make signoff`` runs after release 1.0's, with the own checks on the ECO's database. In run signoff_r08, a clean checkout, both releases gave ``SIGNOFF PASS`` (29 and 30 checks passed) and every own check passed on both databases; the release run on the ECO's configuration is run release_r02. Setup is met by 0.3 ps at SS and hold by 0.6 ps at FF in BIST mode (3.1 ps in functional mode), and no pin is over the slew limit. "kilgore_rfo release notes" gives the ECO's figures and what stayed frozen.
 
+Release 1.1.2
+=============
+
+Release 1.1.2 changes what the block does with an ack whose ID names no tracker entry, and times ``scan_en`` in the shift mode. It is a functional ECO on release 1.1's final database: the pins, the outline, the macros and every start cell keep their places and sizes, and three gates (two AND3 and a NAND3) are added between the ingress register's opcode flops and the ack path. Everything else in these notes, release 1.1's section included, holds for release 1.1.2.
+
+Acks
+----
+
+An ack whose transaction ID is ``TRACKER_ENTRIES`` or more now names no entry, and is consumed with no effect (see "kilgore_rfo interface", ingress flits). Releases 1.0 and 1.1 acted on the entry named by an ID's six low bits, so an ack with an ID of 64 to 255 could complete a live round or a grant's wait. ``ID`` still reads 0x52464F02, as in release 1.1.
+
+Views and constraints
+---------------------
+
+``make acks_views`` builds release 1.1.2's views from its final database into ``build/acks/views``, and its small views are committed in eco/acks/views. The abstract and the pin, macro and scan chain tables equal release 1.1's except for the database named in their first line, the timing models' arcs move by hundredths of a picosecond, and the views check passed at both corners (eco/acks/views/README.rst). ``make acks_margins`` gives the clock, port timing and BIST timing margin figures of release 1.1's section to within 0.1 ps (run margins_r03). The shift mode's SDC no longer holds ``scan_en`` by case analysis: it is an input with 4,000 ps of maximum and 0 ps of minimum delay from the mean register arrival, like every other port of that mode, so the mode times the paths from ``scan_en`` to every scan flop's scan enable and to the clock gates' test enables, and it also times scan capture at 100 MHz. ``make margins`` now also times ``scan_en`` in the shift mode at each corner, with the mode's derates and uncertainty. On release 1.1.2's final database (run margins_r03):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en``, shift mode
+     - Slow corner
+     - Fast corner
+   * - endpoints (the 8,219 scan flops' scan enables and the 24 tracker clock gates' test enables)
+     - 8,243
+     - 8,243
+   * - setup at the pin, before the edge at ``clk``
+     - 1,723.3 ps
+     - 1,073.8 ps
+   * - hold at the pin, after the edge at ``clk``
+     - 239.8 ps
+     - 155.8 ps
+   * - setup slack against the 4,000 ps budget
+     - 3,951.4 ps
+     - 4,731.3 ps
+   * - hold slack against the minimum delay of 0
+     - 44.5 ps
+     - 15.3 ps
+
+``scan_en`` must still change only while the clock runs at the shift rate, since the flow times it over eight functional periods. The tightest hold of the shift mode is now a capture path from an input, ``llc_req_data[12]`` into the LLC request buffer, met by 0.9 ps at the fast corner with the mode's minimum input delay of 0.
+
+Sign-off
+--------
+
+Release 1.1.2 is judged by ``signoff run signoff/kilgore_rfo_acks.toml``, which ``make signoff`` runs after release 1.1's, with the own checks on its database. Run signoff_r09 gave ``SIGNOFF PASS`` (30 checks passed) on the database of run acks_r01, and the own checks passed (scan shift, four-state and every target, with the clock arrivals at the port registers within 25.6 ps at SS and 19.2 ps at FF, and at the macros within 18.4 and 13.0 ps). Setup is met by 0.3 ps at SS and hold by 0.6 ps at FF in BIST mode, as in release 1.1, and the block draws 102.9 mW on the bench's workload at TT. "kilgore_rfo release notes" gives the ECO's figures and what stayed frozen.
+
 Release 1.2
 ===========
 
-Release 1.2 adds spare gates to release 1.1's final database, so that a later fix can be made in the metal layers alone. Nothing else changes: the RTL and the bench are release 1.1's, and the pins, the outline, the macros and every start cell keep their places and sizes. Release 1.2 is not signed off yet: on the database of run spares_r02 its route leaves markers and two shorts on rerouted wires, setup misses by 1.6 ps at SS on one path whose clock trunk gained coupling from rerouted wires (run trace_r04), and the rtl check fails as in run eco_r09 while the equivalence check passes. The placement, the spare groups and the figures below hold for it.
+Release 1.2 adds spare gates to release 1.1's final database, so that a later fix can be made in the metal layers alone. It and release 1.2.1 are built at commit 89baa4b (``make spares`` and ``make metal``); the make rules of later commits no longer include them, and release 1.1.2 is built on release 1.1's database without the spares. Nothing else changes: the RTL and the bench are release 1.1's, and the pins, the outline, the macros and every start cell keep their places and sizes. Release 1.2 is not signed off yet: on the database of run spares_r02 its route leaves markers and two shorts on rerouted wires, setup misses by 1.6 ps at SS on one path whose clock trunk gained coupling from rerouted wires (run trace_r04), and the rtl check fails as in run eco_r09 while the equivalence check passes. The placement, the spare groups and the figures below hold for it.
 
 Spare groups
 ------------

@@ -2,6 +2,102 @@
 kilgore_rfo release notes
 ==========================
 
+Release 1.1.2
+=============
+
+Release 1.1.2 mends two faults of releases 1.0 and 1.1, as a functional ECO on release 1.1's final database. Its design is commit c2b8bf6: its database was built from the RTL and scripts of commit 42fc058, which c2b8bf6 keeps (run acks_r01), and c2b8bf6 adds the bench fix under which it was signed off (run signoff_r09). The commit that adds these notes changes only documents, run records and runs/signoff.csv. No tag exists in the repository, so each release is named by its commit.
+
+The change
+----------
+
+* An ack whose transaction ID is 64 or more acted on the tracker entry that its six low bits name, because the ingress unit keeps six bits of the ID in the ack at the head and in the ack buffer. A stray ack could so complete a live round, and a store miss's response could leave while the invalidated core still held the line. Such an ack is now queued as opcode 3, which the issue stage consumes with no effect, so every ID from ``TRACKER_ENTRIES`` to 255 names no entry, as "kilgore_rfo interface" says. No other ID or index taken from a port is narrowed before a compare: the core fields are five bits wide throughout, and the AHB slave's ignored address bits are part of its definition.
+* The shift mode held ``scan_en`` at 1 by case analysis, so no sign-off mode timed its paths to the scan multiplexers and the clock gates' test enables, and the hand-off SDC gave you nothing to time it with. The shift mode now leaves it free and times it as an input with the mode's 40% budget, so the shift mode also covers scan capture at 100 MHz, and its hand-off SDC carries the same constraint. The flow already timed ``scan_en`` so, and repaired hold with every input at a minimum delay of 0.
+* ``ID`` still reads 0x52464F02, so software cannot tell release 1.1.2 from release 1.1 by it.
+* The RTL and bench changes are patches in eco/acks, applied after release 1.1's to copies in build/acks. The bench adds ``stray_acks``, run with ``basic`` and ``expiries``: an entry waits for an ack in each of seven states while acks of all four opcodes arrive with IDs that name no entry, and nothing may leave before the real ack. It fails on release 1.1's RTL and passes on release 1.1.2's, at 24 and at 48 entries (run bench_r02).
+
+The ECO
+-------
+
+Every stage is a script in eco/acks on release 1.1's final database, which make rebuilds from the frozen RTL and scripts of releases 1.0 and 1.1 (run acks_r01):
+
+* Patch: eco/acks/patch_acks.tcl follows the outputs of the ingress register's two opcode flops through their buffers and inverters, sorts each load by what its cone reaches inside the ingress unit (the ack buffer and the ack kind to the issue stage, or the request and snoop buffers and the lookup), and moves the ack path's seven pins to two AND3 and a NAND3 of the opcode and the ID's two top bits. The request path keeps the opcode as it was. On placement estimates the ack path's worst setup goes from 784.2 to 769.8 ps at SS and its worst hold from 47.1 to 61.9 ps at FF.
+* Placement: the three cells placed among the locked start cells, 0.9 um of legalising in all; no start cell moved or changed size.
+* Route: the 9 nets that the patch changed and the 9 start nets whose M1 or M2 wires crossed the new cells are routed among the held wiring, then the 6 held nets of the checker's markers in a second round, and 2 line-end patches mend the last 2 markers: 24 nets in 512 s on 8 threads, and no marker left on a rerouted wire.
+* Fill, the final database, the GDS, the scan chain tables and the views, as release 1.1's. The chains and the scan order are release 1.1's.
+
+What stayed frozen
+------------------
+
+signoff/kilgore_rfo_acks.toml holds release 1.1.2's database to release 1.1's: the pins, their order, the outline and the placement of every start cell (check ``frozen``), with goals of no cell moved, resized or removed, 3 cells added and at most 60 nets rerouted. The RTL and scripts of releases 1.0 and 1.1 are untouched.
+
+Verdicts
+--------
+
+* Run signoff_r09, ``signoff run signoff/kilgore_rfo_acks.toml -j 8 --record`` on the database of run acks_r01 and its views: ``SIGNOFF PASS``, 30 checks passed; not applicable: antenna, levels and faults. It wrote release 1.1.2's rows of runs/signoff.csv. The own checks passed on the same database: scan shift (8 chains), four-state (4 runs) and every target, the clock windows at both corners among them.
+* The first full run on that database (``signoff run`` without ``--record``) failed its RTL bench and, with it, the goals that read the bench's figures: 11 of 12 runs stopped at cycle 519 on a null handle in the bench's reference model, which Verilator's generated code read at index -1 (fixed in tb/, see the commit history). It also failed ``record``, which needs a run with ``--record``. Every other check of that run passed.
+* ``make signoff`` was not run from a clean checkout for this release. The machine was new, so releases 1.0 and 1.1 were rebuilt from the committed files at 12 and 8 threads before the ECO; their final databases reproduce every stage figure of runs signoff_r05 and signoff_r08 but not their bytes (run acks_r01). Release 1.0's slack check with the new shift mode passed (54 of 54; shift hold +1.1 ps); releases 1.0 and 1.1 were not signed off again in full.
+* Nothing of release 1.1.2 is on the pending list, and no check is waived.
+
+Figures
+-------
+
+Every figure is from run signoff_r09 beside release 1.1's from run signoff_r08.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.1.2
+   * - setup slack at SS
+     - +0.3 ps
+     - +0.3 ps (the same start path in the filter)
+   * - hold slack
+     - +0.6 ps (BIST, FF)
+     - +0.6 ps (BIST, FF); shift mode +0.9 ps (``llc_req_data[12]``, FF), which now times capture and ``scan_en``
+   * - ``scan_en`` in the shift mode
+     - held at 1, not timed
+     - setup +3,951 ps at SS, hold +15.3 ps at FF, 8,243 endpoints (run margins_r03)
+   * - cells after synthesis
+     - 73,435
+     - 73,428 (the patched RTL, for the equivalence check)
+   * - placed cells
+     - 80,023
+     - 80,026
+   * - nets rerouted
+     - 429
+     - 24
+   * - power on the functional workload at TT
+     - 101.9 mW
+     - 102.9 mW (the workload with the hint phases; 102.9 mW on release 1.1 too, run power_r01)
+   * - static IR drop
+     - 2.28% on VSS, 1.86% on VDD
+     - 2.28% on VSS, 1.86% on VDD
+   * - utilisation, SLVT share
+     - 53.14%, 18.17%
+     - 53.14%, 18.17%
+   * - bench on the RTL, coverage
+     - 12 of 12; 99.86% of lines, 99.08% of branches
+     - 12 of 12 with ``stray_acks``; 99.86% of lines, 99.08% of branches
+   * - gate-level bench
+     - 24 of 24
+     - 24 of 24
+   * - mutants
+     - 26 of 30, 19 of 20 in control
+     - 26 of 30, 19 of 20 in control (two survivors proved unobservable, run bench_r02)
+
+Open and listed items
+---------------------
+
+* The fix and its bench apply to release 1.1.2 alone: releases 1.0 and 1.1 keep the fault, and their configurations do not run ``stray_acks``, which fails on them (run bench_r02).
+* ``ID`` reads 0x52464F02 as in release 1.1, so software cannot tell the two apart by it.
+* Timing margins stay thin: +0.3 ps of setup at SS and +0.6 ps of hold at FF, as in release 1.1, and +0.9 ps of hold in the shift mode on a capture path from ``llc_req_data[12]``, timed with the mode's minimum input delay of 0.
+* The bench's ``capacity`` run fails at 48 tracker entries because of the bench, which sends hints from cores up to 43 through a five-bit source field (run bench_r02); the bench runs at 24 entries.
+* The final databases of releases 1.0 and 1.1 rebuilt for this release are not byte for byte those of their release runs, though every stage figure, the netlists, the scan orders, the abstracts and the timing models are the same; where the bytes differ was not found (run acks_r01).
+* The committed constraints of releases 1.0 and 1.1 (views/, eco/views) were written again for the new shift mode; see their README files.
+* The limits of releases 1.0 and 1.1 hold for release 1.1.2 as well.
+
+
 Release 1.1.1
 =============
 

@@ -17,6 +17,11 @@ both corners in both runs. The ECO's configuration
 (signoff/kilgore_rfo_eco.toml) holds the abstract and the timing models
 here to the ones that ``make eco_views`` builds (check ``rebuilt``), and
 release 1.1 is signed off on that build (runs signoff_r08 and release_r02).
+The shift mode's constraints were written again in run acks_r01, on a
+final database that make rebuilt on another machine from the same files,
+once the shift mode timed ``scan_en``: every other small view that it
+built, and its netlists and scan order, were byte for byte the ones here
+and below.
 
 The large views stay in the build. ``make eco_views`` writes their SHA-256
 checksums to ``build/eco/views/kilgore_rfo_large.sha256``; on run
