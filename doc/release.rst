@@ -35,7 +35,7 @@ Verdicts
 
 * Run signoff_r09, ``signoff run signoff/kilgore_rfo_acks.toml -j 8 --record`` on the database of run acks_r01 and its views: ``SIGNOFF PASS``, 30 checks passed; not applicable: antenna, levels and faults. It wrote release 1.1.2's rows of runs/signoff.csv. The own checks passed on the same database: scan shift (8 chains), four-state (4 runs) and every target, the clock windows at both corners among them.
 * The first full run on that database (``signoff run`` without ``--record``) failed its RTL bench and, with it, the goals that read the bench's figures: 11 of 12 runs stopped at cycle 519 on a null handle in the bench's reference model, which Verilator's generated code read at index -1 (fixed in tb/, see the commit history). It also failed ``record``, which needs a run with ``--record``. Every other check of that run passed.
-* ``make signoff`` was not run from a clean checkout for this release. The machine was new, so releases 1.0 and 1.1 were rebuilt from the committed files at 12 and 8 threads before the ECO; their final databases reproduce every stage figure of runs signoff_r05 and signoff_r08 but not their bytes (run acks_r01). Release 1.0's slack check with the new shift mode passed (54 of 54; shift hold +1.1 ps); releases 1.0 and 1.1 were not signed off again in full.
+* ``make signoff`` was not run from a clean checkout for this release. The machine was new, so releases 1.0 and 1.1 were rebuilt from the committed files at 12 and 8 threads before the ECO; their final databases reproduce every stage figure of runs signoff_r05 and signoff_r08 but not their bytes (run acks_r01). The slack checks of releases 1.0 and 1.1 with the new shift mode passed (54 of 54 each; shift hold +1.1 and +0.8 ps at FF, on the same capture path from ``llc_req_data[12]``); releases 1.0 and 1.1 were not signed off again in full.
 * Nothing of release 1.1.2 is on the pending list, and no check is waived.
 
 Figures

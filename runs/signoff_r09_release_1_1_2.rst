@@ -57,4 +57,4 @@ The goals: cells moved, resized and removed 0, cells added 3, nets rerouted 24 (
 
 The first full run on this database, before the bench fix of commit c2b8bf6, failed three checks. Its RTL bench stopped 11 of its 12 runs at cycle 519 (``rfo_set_state.svh:724: Null pointer dereferenced``): Verilator's generated code for ``hint_overdue`` evaluated ``i >= 0 & ops[i].deadline >= 0``, a bitwise AND, and so read ``ops[-1]`` when no hint waited. Builds in other output folders had passed with the same sources, and the gate-level runs of the same check passed. The goals that read the bench's figures failed with it, and ``record`` failed because that run did not use ``--record``. Every other check of that run passed, with the same figures as above.
 
-Releases 1.0 and 1.1 were not signed off again in full at this commit. Their timing models, abstracts and tables, rebuilt on this machine, are byte for byte the committed ones, and release 1.0's slack check with the new shift mode passed 54 of 54 (run acks_r01).
+Releases 1.0 and 1.1 were not signed off again in full at this commit. Their timing models, abstracts and tables, rebuilt on this machine, are byte for byte the committed ones, and the slack checks of releases 1.0 and 1.1 with the new shift mode passed 54 of 54 each (``signoff run --only slack``; shift hold +1.1 and +0.8 ps at FF on the capture path from ``llc_req_data[12]``, setup +3.95 ns at SS from ``scan_en``).
