@@ -68,5 +68,5 @@ metal_r01,c6bab37 + eco/rtl.patch + eco/metal/rtl.patch,release 1.2.1 metal ECO 
 bench_r02_stray_acks,c6bab37 + eco/rtl.patch + eco/acks/rtl.patch,bench (stray_acks on release 1.1 and release 1.1.2),,,,,,,,,,make test-acks-function: lock design bench coverage pass (15 of 15 bench items; 99.86% lines 99.08% branches); stray_acks: 42 rounds 140 stray acks in 7 waiting states; on release 1.1's RTL the first stray round (store; ID e+64) fails at cycle 784 (response before the real ack); IDs e+64 e+128 e+192 caught in all 7 states; 255 and e+32 no effect; same at 48 entries on a scratch bench; run merged into basic+expiries since the design check allows 12 runs; mutants 26 of 30 and 19 of 20 in control (survivors 9 and 91 new to this draw; both unobservable at the ports by an inductive equivalence check in yosys sat; no test added)
 acks_r01,c6bab37 + eco/rtl.patch + eco/acks/rtl.patch,release 1.1.2 ECO on release 1.1's final database (patch; route rounds 1 and 2; mend; final),0.3,,0.6,0,0,43002,,80026,18.17,make gds FLOW_THREADS=12 then make eco and make acks ECO_THREADS=8 at 42fc058 on a new machine; flow stage figures equal signoff_r05's but final databases differ in bytes (release 1.0 7439ad6e; release 1.1 62827369); patch 76 s (3 cells; 7 ack path pins moved; 9 nets changed); route 512 s: round 1 18 nets (6 markers) round 2 6 nets (2) 2 line-end patches; 24 nets rerouted; probe signoff --only frozen goals slack equiv rtl routing lvs electrical: all pass but goals (bench figures not measured in a partial run); ECO goals moved 0 resized 0 removed 0 added 3 rerouted 24; shift mode worst hold +0.9 ps (llc_req_data[12]; FF); release 1.0's slack check with the new shift mode 54 of 54 (+3.5 ps; +0.3 ps; shift hold +1.1 ps)
 margins_r03_release_1_1_2,c6bab37 + eco/rtl.patch + eco/acks/rtl.patch,timing margins (make acks_margins on acks_r01's database),,,,,,,,,,scan_en in shift mode: 8243 endpoints; setup at the pin 1723.3 ps SS 1073.8 ps FF; hold 239.8 ps SS 155.8 ps FF; slacks setup 3951.4 and 4731.3 ps hold 44.5 and 15.3 ps; every other figure as margins_r02 to 0.1 ps (AHB setup 243.7 ps SS; logic to macros 14.7 ps SS; BIST hold 0.6 ps FF)
-signoff_r09_release_1_1_2,c6bab37 + eco/rtl.patch + eco/acks/rtl.patch,final (signoff run --record on acks_r01's database; release 1.1.2),0.3,0,0.6,0,0,43002,10388,80026,18.17,signoff run signoff/kilgore_rfo_acks.toml -j 8 --record at c2b8bf6 in 1931 s: SIGNOFF PASS 30 passed (frozen 4/4; goals 12/12: moved 0 resized 0 removed 0 added 3 rerouted 24; bench 15/15 with stray_acks; gatesim 24/24; mutants 26/30 and 19/20); shift mode: scan_en setup +3951 ps SS; worst shift hold +0.9 ps FF (llc_req_data[12]); 102.9 mW; IR 2.28% VSS 1.86% VDD; own checks pass (scan shift; four-state 4 runs; targets: utilisation 53.14% SLVT 18.17% port registers 25.6/19.2 ps macros 18.4/13.0 ps); the first full run, before the bench fix, failed bench (11 of 12 RTL runs: null handle at ops[-1] in hint_overdue from Verilator turning && into a bitwise AND) and goals and record (no --record)
+signoff_r09_release_1_1_2,c6bab37 + eco/rtl.patch + eco/acks/rtl.patch,final (signoff run --record on acks_r01's database; release 1.1.2),0.3,0,0.6,0,0,43002,10388,80026,18.17,signoff run signoff/kilgore_rfo_acks.toml -j 8 --record at c2b8bf6 in 1931 s: SIGNOFF PASS 30 passed (frozen 4/4; goals 12/12: moved 0 resized 0 removed 0 added 3 rerouted 24; bench 15/15 with stray_acks; gatesim 24/24; mutants 26/30 and 19/20); shift mode: scan_en setup +3951 ps SS; worst shift hold +0.9 ps FF (llc_req_data[12]); 102.9 mW; IR 2.28% VSS 1.86% VDD; own checks pass (scan shift; four-state 4 runs; targets: utilisation 53.14% SLVT 18.17% port registers 25.6/19.2 ps macros 18.4/13.0 ps); the first full run before the bench fix failed bench (11 of 12 RTL runs: null handle at ops[-1] in hint_overdue from Verilator turning && into a bitwise AND) and goals and record (no --record)
 slack_r01_new_shift_mode,c6bab37 and c6bab37 + eco/rtl.patch,slack of releases 1.0 and 1.1 with the shift mode timing scan_en,3.5 / 0.3,,0.3 / 0.6,,,,,,,signoff run signoff/kilgore_rfo.toml --only slack and signoff run signoff/kilgore_rfo_eco.toml --only slack on the databases rebuilt in acks_r01: 54 of 54 each; shift mode setup +3.95 ns at SS (scan_en to a collar flop SE); shift hold +1.1 ps (release 1.0) and +0.8 ps (release 1.1) at FF on llc_req_data[12] into the LLC request buffer
